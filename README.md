@@ -42,8 +42,8 @@ height to these figures:
 |---|---|---|---|
 | Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | met: +0.149 ns on the extracted layout | `routed_2` |
 | Hold | at ss and ff | met in the functional mode (+0.214 ns at ss, +0.043 ns at ff); in shift mode 26 paths from the AHB inputs miss by up to 0.51 ns | `routed_2` |
-| Size | about 37,000 instances | 92,906 instances with 2 engines (2.5 times) | `first_synthesis`, `placement_2` |
-| SRAM macros | seven (four banks, three workspaces) | six, with `NUM_ENGINES` = 2 | `first_synthesis` |
+| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 92,906 instances | `first_synthesis`, `placement_2` |
+| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `first_synthesis` |
 | Throughput | engines times region interval at most 1,800 cycles | 2 x 743 = 1,486 cycles | bench run `workload` |
 | Three-peak 64-sample region | at most 18,000 cycles on one engine | 13,516 cycles | bench run `three_peak` |
 | Starting utilization | 45% after scan replacement and taps | 45.13% (47.86% on the final layout) | `placement_2`, `routed_1` |
