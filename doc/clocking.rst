@@ -69,9 +69,11 @@ with the flops that feed it and capture its read data.
 Balancing
 ---------
 
-The engines have two levels of clock gating (the idle gate, then the gate of
-each register group), and their registers arrive about 4.5 ns after the
-ungated registers at the slow corner. The stage therefore measures the late
+Every clock gate takes ``core_clk`` directly, and no register is behind more
+than one gate. In the engines the idle enable (``fit_active``) is combined
+into the enable of each register group's gate, not placed as a second gate in
+front of it. Registers behind a gate still arrive later than the ungated
+ones, by the gate and one more leaf tree, so the stage measures the late
 arrival at every sink and delays the early branches until they meet the
 latest one. A branch is delayed where it leaves its parent net, as high in
 the tree as it can, so one chain serves a whole subtree. Each pass inserts
@@ -155,12 +157,14 @@ extracted layout, although the balancing passes put it at the mean on the
 global route estimate, so the shift-mode figure is the worst.
 
 The insertion delay is far above the plan's 3 ns. The trunk and H-tree take
-about 2.5 ns at the slow corner, which leaves nothing for the two levels of
-gating in the engines. Each leaf tree of the tree builder costs 1.0 to 1.5 ns
-at that corner, and an engine register passes three of them and two clock
-gates. The port budgets are unaffected, because they count from the mean
-arrival, but the 5% derate on the parts of the tree that two registers do
-not share costs setup and hold margin.
+about 2.5 ns at the slow corner, and each leaf tree of the tree builder costs
+1.0 to 1.5 ns at that corner. In run ``routed_1`` the engines still had two
+levels of gating, so an engine register passed three leaf trees and two
+clock gates. The RTL now has one level of gating, which removes one gate and
+one leaf tree from the latest path. No layout of it has been measured yet.
+The port budgets are unaffected, because they count from the mean arrival,
+but the 5% derate on the parts of the tree that two registers do not share
+costs setup and hold margin.
 
 The skew, the shift-mode port figure and the clock-pin slew are open items
 in ``signoff/pending``. Balancing on the extracted layout, in place of the

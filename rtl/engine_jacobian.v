@@ -3,6 +3,7 @@ module engine_jacobian (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         clock_enable,
     input  wire [1:0]   peaks,
     input  wire [3:0]   block_exponent,
     input  wire [47:0]  amplitude,
@@ -66,9 +67,19 @@ module engine_jacobian (
     wire         stage_3_clk;
     wire         e_clk;
     wire         sum_clk;
+    wire         active_clk;
+
+    // Stop the unit clock while the engine is idle. The other gates here take clock_enable in
+    // their own enable rather than this gate's output, so no register sits behind two gates.
+    clock_gate active_gate (
+        .clk(clk),
+        .enable(clock_enable),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
 
     // Track the jobs in flight
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             delay <= 10'd0;
         end else begin
@@ -100,7 +111,7 @@ module engine_jacobian (
     end
 
     engine_multiplier multiplier (
-        .clk(clk),
+        .clk(active_clk),
         .operand_a(operand_a),
         .operand_b(operand_b),
         .product(product)
@@ -112,7 +123,7 @@ module engine_jacobian (
         for (peak = 0; peak < 3; peak = peak + 1) begin : stepper
             clock_gate z_gate (
                 .clk(clk),
-                .enable(z_load[peak] | (job_start & (job_peak == peak))),
+                .enable(clock_enable & (z_load[peak] | (job_start & (job_peak == peak)))),
                 .test_enable(scan_en),
                 .gated_clk(job_clk[peak])
             );
@@ -146,7 +157,7 @@ module engine_jacobian (
 
     clock_gate stage_1_gate (
         .clk(clk),
-        .enable(job_start),
+        .enable(clock_enable & job_start),
         .test_enable(scan_en),
         .gated_clk(stage_1_clk)
     );
@@ -165,7 +176,7 @@ module engine_jacobian (
 
     clock_gate e_gate (
         .clk(clk),
-        .enable(delay[2]),
+        .enable(clock_enable & delay[2]),
         .test_enable(scan_en),
         .gated_clk(e_clk)
     );
@@ -176,7 +187,7 @@ module engine_jacobian (
 
     clock_gate stage_2_gate (
         .clk(clk),
-        .enable(delay[2]),
+        .enable(clock_enable & delay[2]),
         .test_enable(scan_en),
         .gated_clk(stage_2_clk)
     );
@@ -190,7 +201,7 @@ module engine_jacobian (
 
     clock_gate stage_3_gate (
         .clk(clk),
-        .enable(delay[6]),
+        .enable(clock_enable & delay[6]),
         .test_enable(scan_en),
         .gated_clk(stage_3_clk)
     );
@@ -210,7 +221,7 @@ module engine_jacobian (
 
     clock_gate sum_gate (
         .clk(clk),
-        .enable(delay[8]),
+        .enable(clock_enable & delay[8]),
         .test_enable(scan_en),
         .gated_clk(sum_clk)
     );
@@ -225,7 +236,7 @@ module engine_jacobian (
 
     clock_gate word_gate (
         .clk(clk),
-        .enable(delay[8] & last_3 & ~bank_3),
+        .enable(clock_enable & delay[8] & last_3 & ~bank_3),
         .test_enable(scan_en),
         .gated_clk(word_clk)
     );
@@ -267,7 +278,7 @@ module engine_jacobian (
 
             clock_gate write_gate (
                 .clk(clk),
-                .enable(write_e | write_ez | write_ez2 | write_residual),
+                .enable(clock_enable & (write_e | write_ez | write_ez2 | write_residual)),
                 .test_enable(scan_en),
                 .gated_clk(write_clk)
             );

@@ -5,6 +5,7 @@ module engine_mac_lane #(
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  scan_en,
+    input  wire                  clock_enable,
     input  wire                  issue_valid,
     input  wire [1:0]            issue_mode,
     input  wire [4:0]            issue_target,
@@ -41,17 +42,27 @@ module engine_mac_lane #(
     wire [31:0] shifted;
     wire [23:0] addend;
     wire [23:0] sum;
+    wire        active_clk;
+
+    // Stop the unit clock while the engine is idle. The other gates here take clock_enable in
+    // their own enable rather than this gate's output, so no register sits behind two gates.
+    clock_gate active_gate (
+        .clk(clk),
+        .enable(clock_enable),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
 
     // Multiplier
     engine_multiplier multiplier (
-        .clk(clk),
+        .clk(active_clk),
         .operand_a(operand_a),
         .operand_b(operand_b),
         .product(product)
     );
 
     // Carry the operation
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
@@ -63,7 +74,7 @@ module engine_mac_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge active_clk) begin
         mode_1 <= issue_mode;
         mode_2 <= mode_1;
         mode_3 <= mode_2;
@@ -79,7 +90,7 @@ module engine_mac_lane #(
     assign accumulating = valid_2 & ~mode_2[1];
     assign select = accumulating ? target_2 : read_address;
 
-    always @(posedge clk) begin
+    always @(posedge active_clk) begin
         read_select <= {{(32-ENTRIES){1'b0}}, {ENTRIES{1'b1}}} & (32'd1 << select);
     end
 
@@ -112,7 +123,7 @@ module engine_mac_lane #(
 
             clock_gate write_gate (
                 .clk(clk),
-                .enable(write_enable),
+                .enable(clock_enable & write_enable),
                 .test_enable(scan_en),
                 .gated_clk(write_clk)
             );

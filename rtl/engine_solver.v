@@ -3,6 +3,7 @@ module engine_solver (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         clock_enable,
     input  wire         start,
     input  wire [1:0]   peaks,
     input  wire [6:0]   length,
@@ -237,14 +238,24 @@ module engine_solver (
     wire         lane_last;
     wire         pivot_end;
     wire         back_end;
+    wire         active_clk;
 
     assign last_index = {peaks, 1'b0} + {2'd0, peaks};
     assign period = (peaks == 2'd1) ? 5'd5 : (peaks == 2'd2) ? 5'd14 : 5'd28;
     assign setup_length = (peaks == 2'd1) ? 4'd4 : last_index;
     assign lane_delay = 5'd8 + {2'd0, peaks, 1'b0};
 
+    // Stop the unit clock while the engine is idle. The other gates here take clock_enable in
+    // their own enable rather than this gate's output, so no register sits behind two gates.
+    clock_gate active_gate (
+        .clk(clk),
+        .enable(clock_enable),
+        .test_enable(scan_en),
+        .gated_clk(active_clk)
+    );
+
     // Step through the phases
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             count <= 11'd0;
@@ -329,7 +340,7 @@ module engine_solver (
     reg       job_go;
     reg [1:0] job_go_peak;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             jacobian_active <= 1'b0;
             jacobian_phase <= 5'd0;
@@ -389,7 +400,7 @@ module engine_solver (
     reg       a_walk;
     reg       b_walk;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_active <= 1'b0;
             lane_phase <= 5'd0;
@@ -436,7 +447,7 @@ module engine_solver (
         b_walk = lane_active & (b_column <= last_index);
     end
 
-    always @(posedge clk) begin
+    always @(posedge active_clk) begin
         if (a_row_now < last_index) begin
             a_slot <= a_slot_now;
             a_row <= a_row_now + 4'd1;
@@ -500,7 +511,7 @@ module engine_solver (
 
     clock_gate walk_gate (
         .clk(clk),
-        .enable(pivot_read_go | walk_go),
+        .enable(clock_enable & (pivot_read_go | walk_go)),
         .test_enable(scan_en),
         .gated_clk(walk_clk)
     );
@@ -521,7 +532,7 @@ module engine_solver (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_row <= 4'd15;
             settle <= 2'd0;
@@ -565,7 +576,7 @@ module engine_solver (
     assign back_critical = back_go & (back_row_now[3:0] == back_step_now - 4'd1);
     assign back_end = (state == BACK) & back_advance & (back_step == 4'd1);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             back_issue_1 <= 2'd0;
             back_issue_2 <= 2'd0;
@@ -581,7 +592,7 @@ module engine_solver (
 
     clock_gate back_gate (
         .clk(clk),
-        .enable(pivot_end | (state == BACK)),
+        .enable(clock_enable & (pivot_end | (state == BACK))),
         .test_enable(scan_en),
         .gated_clk(back_clk)
     );
@@ -843,7 +854,7 @@ module engine_solver (
     reg [1:0]  external_peak_q;
     reg        finish_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_valid_q <= 1'b0;
             b_valid_q <= 1'b0;
@@ -871,7 +882,7 @@ module engine_solver (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge active_clk) begin
         a_mode_q <= a_go_mode;
         a_target_q <= a_go_target;
         a_shift_q <= a_go_shift;
@@ -921,7 +932,7 @@ module engine_solver (
 
     clock_gate prepare_gate (
         .clk(clk),
-        .enable(prepare_q),
+        .enable(clock_enable & prepare_q),
         .test_enable(scan_en),
         .gated_clk(prepare_clk)
     );
@@ -979,7 +990,7 @@ module engine_solver (
 
     clock_gate pivot_gate (
         .clk(clk),
-        .enable(pivot_read_q),
+        .enable(clock_enable & pivot_read_q),
         .test_enable(scan_en),
         .gated_clk(pivot_clk)
     );
@@ -1002,7 +1013,7 @@ module engine_solver (
 
     clock_gate root_gate (
         .clk(clk),
-        .enable(root_q),
+        .enable(clock_enable & root_q),
         .test_enable(scan_en),
         .gated_clk(root_clk)
     );
@@ -1099,7 +1110,7 @@ module engine_solver (
     reg [4:0] setup_tag_2;
     reg [4:0] setup_tag_3;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             factor_tag_1 <= 6'd0;
             factor_tag_2 <= 6'd0;
@@ -1143,7 +1154,7 @@ module engine_solver (
 
             clock_gate load_gate (
                 .clk(clk),
-                .enable(load),
+                .enable(clock_enable & load),
                 .test_enable(scan_en),
                 .gated_clk(load_clk)
             );
@@ -1166,7 +1177,7 @@ module engine_solver (
 
             clock_gate load_gate (
                 .clk(clk),
-                .enable(load),
+                .enable(clock_enable & load),
                 .test_enable(scan_en),
                 .gated_clk(load_clk)
             );
@@ -1199,7 +1210,7 @@ module engine_solver (
 
             clock_gate load_gate (
                 .clk(clk),
-                .enable(load),
+                .enable(clock_enable & load),
                 .test_enable(scan_en),
                 .gated_clk(load_clk)
             );
@@ -1296,7 +1307,7 @@ module engine_solver (
     reg [1:0]  commit_peak;
     reg [21:0] commit_step;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             commit_kind <= 3'd4;
         end else begin
@@ -1304,7 +1315,7 @@ module engine_solver (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge active_clk) begin
         commit_peak <= convert_peak_q;
         commit_step <= (convert_kind_q == {1'b0, KIND_WIDTH}) ? width_step : {{6{step_value[15]}}, step_value};
     end
@@ -1329,7 +1340,7 @@ module engine_solver (
 
             clock_gate load_gate (
                 .clk(clk),
-                .enable(load),
+                .enable(clock_enable & load),
                 .test_enable(scan_en),
                 .gated_clk(load_clk)
             );
@@ -1370,7 +1381,7 @@ module engine_solver (
     assign center_bad = (commit_kind == {1'b0, KIND_CENTER}) & (center_next[16] | (center_next > {1'b0, length - 7'd1, 9'd0}));
     assign width_bad = (commit_kind == {1'b0, KIND_WIDTH}) & (width_next[22] | (width_next == 23'd0));
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             failed_q <= 1'b0;
             converged_q <= 1'b0;

@@ -29,7 +29,6 @@ module fit_engine (
     output wire        count_region
 );
 
-    wire         engine_clk;
     wire         fit_active;
     wire         sram_enable;
     wire         sram_write_enable;
@@ -146,7 +145,8 @@ module fit_engine (
 
     // Workspace, one half per region
     sram_wrapper #(
-        .ADDR_WIDTH(8)
+        .ADDR_WIDTH(8),
+        .FULL_WORD(1)
     ) workspace (
         .clk(clk),
         .test_enable(scan_en),
@@ -158,18 +158,13 @@ module fit_engine (
         .read_data(sram_read_data)
     );
 
-    // Stop the datapath clock while no region is in hand
-    clock_gate engine_gate (
-        .clk(clk),
-        .enable(fit_active),
-        .test_enable(scan_en),
-        .gated_clk(engine_clk)
-    );
-
+    // Every datapath unit gates the free clock itself with fit_active, so no engine register
+    // sits behind two clock gates in series.
     engine_jacobian jacobian (
-        .clk(engine_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
+        .clock_enable(fit_active),
         .peaks(peaks),
         .block_exponent(block_exponent),
         .amplitude(amplitude),
@@ -189,9 +184,10 @@ module fit_engine (
     );
 
     engine_solver solver (
-        .clk(engine_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
+        .clock_enable(fit_active),
         .start(solver_start),
         .peaks(peaks),
         .length(length),
@@ -247,9 +243,10 @@ module fit_engine (
     engine_mac_lane #(
         .ENTRIES(28)
     ) lane_a (
-        .clk(engine_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
+        .clock_enable(fit_active),
         .issue_valid(lane_a_valid),
         .issue_mode(lane_a_mode),
         .issue_target(lane_a_target),
@@ -266,9 +263,10 @@ module fit_engine (
     engine_mac_lane #(
         .ENTRIES(27)
     ) lane_b (
-        .clk(engine_clk),
+        .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
+        .clock_enable(fit_active),
         .issue_valid(lane_b_valid),
         .issue_mode(lane_b_mode),
         .issue_target(lane_b_target),

@@ -1,6 +1,7 @@
 // Single-port SRAM wrapper
 module sram_wrapper #(
-    parameter ADDR_WIDTH = 9
+    parameter ADDR_WIDTH = 9,
+    parameter FULL_WORD = 0
 ) (
     input  wire                  clk,
     input  wire                  test_enable,
@@ -15,13 +16,13 @@ module sram_wrapper #(
     reg                  select_n_q;
     reg                  write_n_q;
     reg                  read_pending;
-    reg [3:0]            mask_q;
     reg [ADDR_WIDTH-1:0] address_q;
     reg [31:0]           data_q;
     reg [31:0]           capture_q;
     wire [31:0]          macro_dout;
     wire                 input_clk;
     wire                 capture_clk;
+    wire [3:0]           macro_mask;
 
     // Register the active-low controls every cycle
     always @(posedge clk) begin
@@ -39,10 +40,25 @@ module sram_wrapper #(
     );
 
     always @(posedge input_clk) begin
-        mask_q <= write_mask;
         address_q <= address;
         data_q <= write_data;
     end
+
+    // Tie the mask high where every write is a full word. A mask register with a constant
+    // input would be removed in synthesis, and the macro pins would no longer match the RTL.
+    generate
+        if (FULL_WORD) begin : full_mask
+            assign macro_mask = 4'hF;
+        end else begin : mask_register
+            reg [3:0] mask_q;
+
+            always @(posedge input_clk) begin
+                mask_q <= write_mask;
+            end
+
+            assign macro_mask = mask_q;
+        end
+    endgenerate
 
     // Capture read data at the edge after the macro's falling-edge output
     clock_gate capture_gate (
@@ -66,7 +82,7 @@ module sram_wrapper #(
                 .clk0(clk),
                 .csb0(select_n_q),
                 .web0(write_n_q),
-                .wmask0(mask_q),
+                .wmask0(macro_mask),
                 .addr0(address_q),
                 .din0(data_q),
                 .dout0(macro_dout),
@@ -80,7 +96,7 @@ module sram_wrapper #(
                 .clk0(clk),
                 .csb0(select_n_q),
                 .web0(write_n_q),
-                .wmask0(mask_q),
+                .wmask0(macro_mask),
                 .addr0(address_q),
                 .din0(data_q),
                 .dout0(macro_dout),

@@ -93,10 +93,38 @@ Ports
      - 3, 16
      - Iteration limit (1 to 6) and step limit, sampled when a region starts
 
-The datapath (Jacobian unit, lanes, array and sequencer) runs on a coarse
-clock gate that is open only while the engine holds a region in fitting or
-output, so an idle engine draws no datapath clock. The descriptor, copy and
-workspace logic stay on the free-running clock.
+The datapath (Jacobian unit, lanes, array and sequencer) is clocked only
+while ``fit_active`` is high, that is while the engine holds a region in
+fitting or output, so an idle engine draws no datapath clock. The descriptor,
+copy and workspace logic stay on the free-running clock.
+
+Every clock gate in the engine takes the free-running clock, and no register
+is behind more than one gate. Each datapath unit takes ``fit_active`` on its
+``clock_enable`` input and gates the clock in two ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate
+     - Enable
+   * - Pipeline, sequencer and multiplier registers without a load condition
+     - ``active_gate``, one per unit
+     - ``clock_enable``
+   * - Register groups with a load condition (column buffer, *z* steppers,
+       normal-equation entries, factor and solution registers)
+     - The group's gate
+     - ``clock_enable`` and the load condition
+
+A group register is clocked at a rising edge when ``clock_enable`` and its
+load condition are both high before that edge, or when ``scan_en`` is high.
+The gate's latch samples the combined enable while the clock is low, so a
+change of ``fit_active`` takes effect at the same edge for every register of
+the unit.
+
+The workspace is only written in full words, so its wrapper is built with
+``FULL_WORD`` set. It drives the macro's write mask high and has no mask
+register.
 
 Number formats
 --------------
@@ -520,11 +548,11 @@ Size and timing
 ``tests/unit/fit_engine/synth.sh`` synthesizes the engine alone with Yosys
 onto the approved library at the slow corner, with the clock gate and the
 macro as library cells, and maps with ABC's default script and a 12.5 ns
-delay target. It gives 20,316 cells, of which 4,047 are flops and 142 are
+delay target. It gives 20,273 cells, of which 4,033 are flops and 145 are
 clock gates. The count depends on the mapping script, and a script that maps
 mostly to two-input NAND and NOR gates gives many more cells for the same
-area. A hierarchical run (20,006 cells) splits them as
-follows:
+area. A hierarchical run (20,035 cells, 145 of them clock gates) splits them
+as follows:
 
 .. list-table::
    :header-rows: 1
@@ -532,17 +560,17 @@ follows:
    * - Module
      - Cells
    * - ``engine_solver`` with the square root table
-     - 7,094
+     - 7,117
    * - ``engine_multiplier`` (3)
      - 3,822
    * - ``engine_mac_lane`` (2)
-     - 3,391
+     - 3,406
    * - ``engine_control`` with the divider
-     - 2,969
+     - 2,983
    * - ``engine_jacobian`` with the exponential table
-     - 2,491
+     - 2,466
    * - Workspace wrapper
-     - 93
+     - 92
 
 This is well above the 9,000 cells planned for an engine. The 55 entries
 with their read selects, the column buffer and the three multipliers alone
@@ -554,4 +582,7 @@ A static timing check of that netlist with buffering, at ss 1.60 V 100 C
 without wires and with 0.4 ns uncertainty, leaves at least 1.1 ns of slack
 on every register-to-register path. The tightest are the lanes' accumulate
 stage (read select, product shift and 24-bit add) and the conversion. These
-are estimates without placement or parasitics.
+are estimates without placement or parasitics. The check was run before
+``fit_active`` moved into the enables of the register group gates, and it has
+not been repeated. That change adds one AND gate to each clock-gate enable and
+leaves the register-to-register paths as they were.
