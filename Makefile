@@ -241,8 +241,9 @@ check-audit-fails: approved
 
 # Sign-off runs
 # Sign-off of the sources: the bench on RTL and its mutants
+BENCH_THREADS ?= $(THREADS)
 bench:
-	cd $(ROOT) && signoff run signoff/flagstaff_hf.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	cd $(ROOT) && signoff run signoff/flagstaff_hf.toml -j $(BENCH_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # Reference model: accuracy against a floating-point fit, the same test seen failing on a
 # shortened accumulator, and the committed cases in step with the model
@@ -265,7 +266,18 @@ check-floorplan-fails: stitch
 	IN_ODB=$(BUILD)/4_2_scan.odb bash $(ROOT)/tests/floorplan/rotated_macro.sh
 	IN_ODB=$(BUILD)/4_2_scan.odb bash $(ROOT)/tests/floorplan/gated_scan_enable.sh
 
-ci: model bench check-audit-fails audit-synth check-power-sources utilization place_global stitch early check-floorplan check-floorplan-fails xprop check-xprop-fails
+# The sign-off run on the sources goes beside the flow, on four threads of its own, since the
+# two share no file and the flow's global placement takes most of the time.
+CI_FLOW := model check-audit-fails audit-synth check-power-sources utilization place_global stitch early \
+           check-floorplan check-floorplan-fails xprop check-xprop-fails
+ci:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory bench BENCH_THREADS=4 > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory $(CI_FLOW); flow=$$?; \
+	wait $$bench; status=$$?; \
+	echo "make ci: sign-off run on the sources"; cat $(BUILD)/ci_bench.log; \
+	if [ $$flow -ne 0 ] || [ $$status -ne 0 ]; then echo "make ci: FAIL (flow exit $$flow, sources exit $$status)"; false; \
+	else echo "make ci: PASS"; fi
 
 clean:
 	rm -rf $(BUILD)

@@ -50,7 +50,14 @@ set_input_delay {*}$core_arrival -min 0.0 [get_ports hit_ready]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fab_rst_n}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_input_delay {*}$fab_arrival -max 9.0 $ahb_inputs
-set_input_delay {*}$fab_arrival -min 0.0 $ahb_inputs
+# In shift mode the tester drives these inputs from the mean arrival over both trees, which the
+# core_clk tree sets. Where the fab_clk tree ends later, the minimum input delay here moves back
+# by the difference, so that hold repair covers the shift mode as well.
+set shift_offset 0.0
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  set shift_offset [expr { min(0.0, [mean_clock_arrival core_clk slow] - [mean_clock_arrival fab_clk slow]) }]
+}
+set_input_delay {*}$fab_arrival -min $shift_offset $ahb_inputs
 set_output_delay {*}$fab_arrival -max 9.0 $ahb_outputs
 set_output_delay {*}$fab_arrival -min 0.0 $ahb_outputs
 

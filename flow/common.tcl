@@ -47,6 +47,10 @@ set dont_use_cells {
   sky130_fd_sc_hd__sedf*
 }
 set tie_cell sky130_fd_sc_hd__conb_1
+
+# Cells that keep a site free on each side
+# conb_1 and clkbuf_1 beside some cells (o21ai_0, and3_1, and2_0) break npc.2 in the GDS.
+set padded_cells [list $tie_cell sky130_fd_sc_hd__clkbuf_1]
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
@@ -106,6 +110,68 @@ proc read_constraints {} {
 
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# Put each SRAM's pin registers beside their pins, and return them
+# The read-data capture flops and the address, data and control flops stand just outside the
+# macro edge nearest their pin, and legalization takes them to the closest free site, which is
+# the channel's mouth where the edge faces a channel. In run routed_2 a far capture flop put
+# 28.7 fF on a dout pin rated for 27.6 fF, and a far data flop gave a din pin 0.77 ns of slew.
+proc place_pin_registers {} {
+  set block [ord::get_db_block]
+  set gap [expr { 4 * [$block getDbUnitsPerMicron] }]
+  set registers {}
+  foreach macro [$block getInsts] {
+    if { [[$macro getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || ![regexp {^(dout0|din0|addr0|wmask0|csb0|web0)} $pin] } {
+        continue
+      }
+      set found {}
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if { $inst != $macro && [[$inst getMaster] isSequential] } {
+          lappend found $inst
+        }
+      }
+      if { [llength $found] != 1 } {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      set register [lindex $found 0]
+      set width [[$register getMaster] getWidth]
+      set height [[$register getMaster] getHeight]
+      set sides [list \
+        [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $gap - $width }] [expr { $y - $height / 2 }]] \
+        [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $gap }] [expr { $y - $height / 2 }]] \
+        [list [expr { $y - [$box yMin] }] [expr { $x - $width / 2 }] [expr { [$box yMin] - $gap - $height }]] \
+        [list [expr { [$box yMax] - $y }] [expr { $x - $width / 2 }] [expr { [$box yMax] + $gap }]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] -> target_x target_y
+      $register setLocation $target_x $target_y
+      if { [lsearch -exact $registers $register] < 0 } {
+        lappend registers $register
+      }
+    }
+  }
+  return $registers
+}
+
+# Measure the shift-mode offset of the AHB inputs again on the current parasitics
+# The constraints take it once when read, which in a stage comes before the parasitics.
+proc refresh_shift_offset {} {
+  if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
+    return
+  }
+  set ::shift_offset [expr { min(0.0, [mean_clock_arrival core_clk slow] - [mean_clock_arrival fab_clk slow]) }]
+  set_input_delay {*}$::fab_arrival -min $::shift_offset $::ahb_inputs
+  puts [format "flow: AHB inputs' minimum delay %.3f ns for the shift mode" $::shift_offset]
 }
 
 proc load_netlist {} {

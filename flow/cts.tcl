@@ -143,6 +143,72 @@ foreach clock [array names root_net] {
 }
 puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 
+# Drive each SRAM clock pin from a buffer beside it
+# The buffers join the top sinks, so that the tap trees reach them and the balancing below
+# treats each macro pin as a sink. In run routed_1 the buffers hung on the nearest leaf net,
+# up to 1 mm away.
+set macro_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set macro_buffer_inputs {}
+set index 0
+foreach item $macro_pins {
+  lassign $item macro pin clock
+  set iterm [$macro findITerm $pin]
+  lassign [pin_center $iterm] pin_x pin_y
+
+  # Put the buffer just outside the macro edge nearest the pin
+  set box [$macro getBBox]
+  set gap [expr { 5 * $dbu }]
+  set edges [list \
+    [list [expr { $pin_x - [$box xMin] }] [expr { [$box xMin] - $gap - [$macro_buffer getWidth] }] $pin_y] \
+    [list [expr { [$box xMax] - $pin_x }] [expr { [$box xMax] + $gap }] $pin_y] \
+    [list [expr { $pin_y - [$box yMin] }] $pin_x [expr { [$box yMin] - $gap - [$macro_buffer getHeight] }]] \
+    [list [expr { [$box yMax] - $pin_y }] $pin_x [expr { [$box yMax] + $gap }]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+  set buffer [odb::dbInst_create $block $macro_buffer sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  if { $clock == $trunk_clock } {
+    lappend macro_buffer_inputs [$buffer findITerm A]
+  } else {
+    [$buffer findITerm A] connect $root_net($clock)
+  }
+  incr index
+}
+puts "cts: [llength $macro_pins] SRAM clock buffers placed beside their pins"
+
+# Move each clock gate to the middle of its registers
+# The gate then drives a compact leaf tree, and the wire from the tap tree to the gate is the
+# longer one, which the tap tree buffers. Legalization follows once the tree is built.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if { ![is_clock_gate $inst] } {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [net_loads $output] {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2 }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2 }]
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  incr gates_moved
+}
+puts "cts: $gates_moved clock gates moved to the middle of their registers"
+
 # Place a tree inverter at a point, driven by a net, and return its output net
 # Inverters are used because at the slow corner a clkinv_16 stage over 400 um takes about
 # 0.2 ns against 0.37 ns for a clkbuf_16 stage.
@@ -162,9 +228,11 @@ proc add_inverter { name x y input } {
 }
 
 # Sinks at the top of core_clk, before the trunk takes the port net
-set top_sinks [net_loads $root_net($trunk_clock)]
+set top_sinks [concat [net_loads $root_net($trunk_clock)] $macro_buffer_inputs]
 foreach iterm $top_sinks {
-  $iterm disconnect
+  if { [$iterm getNet] != "NULL" } {
+    $iterm disconnect
+  }
 }
 
 # Longest wire that one tree inverter drives
@@ -315,91 +383,47 @@ foreach net $tap_nets {
 set leaf_roots [concat $leaf_roots [network_nets $root_net($local_clock)]]
 set names {}
 foreach net $leaf_roots {
-  lappend names [$net getName]
+  if { ![string match sram_clock_* [$net getName]] } {
+    lappend names [$net getName]
+  }
 }
 puts "cts: building leaf trees on [llength $names] nets"
 clock_tree_synthesis -clk_nets [join $names " "] -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr none \
   -dont_use_dummy_load
 
-# True where a clock net reaches its port through buffers and inverters only
-proc ungated { net } {
-  while { 1 } {
+# Report the leaf nets whose registers spread widest
+set wide 0
+foreach clock [list $trunk_clock $local_clock] {
+  foreach net [network_nets $root_net($clock)] {
+    set xs {}
+    set ys {}
+    foreach iterm [net_loads $net] {
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
     set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return 1
+    if { [llength $xs] < 2 || $driver == "NULL" || [regexp {_(trunk|tree)_} [[$driver getInst] getName]] } {
+      continue
     }
-    set inst [$driver getInst]
-    if { [is_clock_gate $inst] || ![is_buffer $inst] } {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
-# Drive each SRAM clock pin from a buffer beside it, on the nearest ungated leaf net
-# Every leaf is balanced to the same arrival below, so the macro clock arrives with the flops
-# that feed it. The buffer keeps the wire to the leaf off the macro's slew.
-set leaf_nets {}
-foreach net [network_nets $root_net($trunk_clock)] {
-  if { ![ungated $net] } {
-    continue
-  }
-  foreach iterm [net_loads $net] {
-    if { [clock_output [$iterm getInst]] == "NULL" } {
-      lappend leaf_nets [list $net {*}[inst_center [[net_driver $net] getInst]]]
-      break
+    set span [microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+    if { $span > 150 } {
+      incr wide
+      puts [format "cts: leaf net %s spans %.0f um over %d loads, driven by %s" [$net getName] $span \
+              [llength $xs] [[[$driver getInst] getMaster] getName]]
     }
   }
 }
-set macro_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set index 0
-foreach item $macro_pins {
-  lassign $item macro pin clock
-  set iterm [$macro findITerm $pin]
-  lassign [pin_center $iterm] pin_x pin_y
-  set best "NULL"
-  set best_distance -1
-  foreach leaf $leaf_nets {
-    lassign $leaf net x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best == "NULL" } {
-    fail "no ungated leaf net for [$macro getName]/$pin"
-  }
-
-  # Put the buffer just outside the macro edge nearest the pin
-  set box [$macro getBBox]
-  set gap [expr { 5 * $dbu }]
-  set edges [list \
-    [list [expr { $pin_x - [$box xMin] }] [expr { [$box xMin] - $gap - [$macro_buffer getWidth] }] $pin_y] \
-    [list [expr { [$box xMax] - $pin_x }] [expr { [$box xMax] + $gap }] $pin_y] \
-    [list [expr { $pin_y - [$box yMin] }] $pin_x [expr { [$box yMin] - $gap - [$macro_buffer getHeight] }]] \
-    [list [expr { [$box yMax] - $pin_y }] $pin_x [expr { [$box yMax] + $gap }]]]
-  lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
-  set buffer [odb::dbInst_create $block $macro_buffer sram_clock_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  puts [format "cts: [$macro getName]/$pin on sram_clock_buffer_$index, fed from [$best getName] %.0f um away" \
-          [microns $best_distance]]
-  incr index
-}
+puts "cts: $wide clock nets span more than 150 um"
 
 # Time the tree as built, with its wires routed globally
 # Balanced on the placement estimate, the sinks of the first routed layout spread over 0.8 ns
 # at the slow corner against 0.3 ns here, so the balancing measures the global route of the
 # legalized tree. Every pass routes the whole design again, because a buffer inserted inside
 # an incremental route crashes the legalizer (SIGFPE in pointOffMacro).
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
@@ -414,12 +438,121 @@ proc sta_pin { iterm } {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+proc arrival { iterm } {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Arrival of the source's rising edge at a pin that may be inverted
+proc edge_arrival { iterm } {
+  set pin [sta_pin $iterm]
+  return [expr { min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) }]
+}
+
+# Arrival at a sink, with the delay chains on its path counted at their extracted speed
+# On run routed_2 the extracted sinks came early by about a tenth of the delay chains in front
+# of them (ungated sinks, behind 4.5 ns of chains, by 0.47 ns, and sinks behind two gates,
+# with almost none, by 0.09 ns), since the estimate puts a routing cell's length of wire
+# between chain cells that abut.
+set chain_speedup 0.10
+proc sink_arrival { iterm } {
+  set value [arrival $iterm]
+  set chain 0.0
+  set pin $iterm
+  while { 1 } {
+    set driver [net_driver [$pin getNet]]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    if { [string match clock_delay_* [$inst getName]] } {
+      set chain [expr { $chain + [arrival $pin] - [arrival $input] }]
+    }
+    set pin $input
+  }
+  return [expr { $value - $::chain_speedup * $chain }]
+}
+
+# Arrivals along a sink's path: the trunk's end, the tap, the gate's input and output
+proc path_points { iterm } {
+  set points [dict create sink [arrival $iterm] trunk 0.0 tap 0.0 gate_in 0.0 gate_out 0.0 gates 0]
+  set pin $iterm
+  while { 1 } {
+    set driver [net_driver [$pin getNet]]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { [is_clock_gate $inst] } {
+      dict incr points gates
+      if { [dict get $points gate_out] == 0.0 } {
+        dict set points gate_out [arrival $driver]
+        dict set points gate_in [arrival [$inst findITerm CLK]]
+      }
+      set pin [$inst findITerm CLK]
+      continue
+    }
+    if { [regexp {_tree_\d+_\d+_\d+$} $name] && [dict get $points tap] == 0.0 } {
+      dict set points tap [edge_arrival $driver]
+    }
+    if { [regexp {_tree_1_\d+_1$} $name] } {
+      dict set points trunk [edge_arrival [$inst findITerm A]]
+    }
+    set pin [$inst findITerm A]
+    if { $pin == "NULL" || [$pin getNet] == "NULL" } {
+      break
+    }
+  }
+  return $points
+}
+
+# Record the earliest and latest sink of each kind, split into trunk, H-tree, gate and leaf
+proc record_arrivals { label } {
+  global root_net trunk_clock local_clock
+  set kinds [dict create]
+  foreach clock [list $trunk_clock $local_clock] {
+    foreach iterm [network_sinks [network_nets $root_net($clock)]] {
+      set points [path_points $iterm]
+      if { $clock == $local_clock } {
+        set kind fab_clk
+      } elseif { [is_macro [$iterm getInst]] } {
+        set kind sram
+      } else {
+        set kind [lindex {ungated one_gate two_gates} [expr { min(2, [dict get $points gates]) }]]
+      }
+      dict lappend kinds $kind [list [dict get $points sink] $points [$iterm getInst]]
+    }
+  }
+  puts "cts: $label, arrivals at the slow corner (ns): kind, sinks, earliest and latest with trunk, H-tree, gate and leaf"
+  dict for {kind items} $kinds {
+    set sorted [lsort -real -index 0 $items]
+    set line [format "cts:   %-9s %6d" $kind [llength $items]]
+    foreach item [list [lindex $sorted 0] [lindex $sorted end]] {
+      lassign $item sink points inst
+      set trunk [dict get $points trunk]
+      set tap [dict get $points tap]
+      set gate [expr { [dict get $points gate_out] - [dict get $points gate_in] }]
+      set h_tree [expr { $tap > 0 ? $tap - $trunk : 0.0 }]
+      append line [format "  %.3f = %.3f + %.3f + %.3f + %.3f" $sink $trunk $h_tree $gate \
+                     [expr { $sink - $trunk - $h_tree - $gate }]]
+    }
+    puts $line
+  }
+}
+
 # Latest arrival at the sinks below a load pin, at the slow corner
 proc latest_below { iterm } {
   global latest
   set output [clock_output [$iterm getInst]]
   if { $output == "NULL" } {
-    set value [get_property [sta_pin $iterm] arrival_max_rise]
+    set value [sink_arrival $iterm]
   } else {
     set value 0.0
     foreach load [net_loads $output] {
@@ -435,27 +568,25 @@ proc arrival_spread { clock } {
   global root_net
   set arrivals {}
   foreach iterm [network_sinks [network_nets $root_net($clock)]] {
-    lappend arrivals [get_property [sta_pin $iterm] arrival_max_rise]
+    lappend arrivals [sink_arrival $iterm]
   }
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
 }
 
 # Delay cells, largest first, with their delay at the slow corner in a chain
-# The delays are the means measured on a balanced trial tree. With the clkbuf_1 taken at its
-# unloaded 0.15 ns, each chain ended about 0.07 ns late and the latest sink kept moving out.
+# The delays are the means measured on a balanced trial tree. A chain that ends late can't be
+# undone, so the passes below insert 80% of each gap and measure again.
 set delay_cells {
-  {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85}
-  {sky130_fd_sc_hd__clkdlybuf4s25_1 0.52}
-  {sky130_fd_sc_hd__clkbuf_1 0.22}
+  {sky130_fd_sc_hd__clkdlybuf4s50_2 0.85}
+  {sky130_fd_sc_hd__clkdlybuf4s25_2 0.52}
+  {sky130_fd_sc_hd__clkbuf_2 0.25}
 }
 set delay_count 0
 
 # Clock buffer that drives a group of pins, with its delay at the slow corner
 proc chain_driver { count } {
-  if { $count == 1 } {
-    return {sky130_fd_sc_hd__clkbuf_1 0.22}
-  } elseif { $count == 2 } {
+  if { $count <= 2 } {
     return {sky130_fd_sc_hd__clkbuf_2 0.30}
   }
   return {sky130_fd_sc_hd__clkbuf_4 0.34}
@@ -585,6 +716,7 @@ proc balance_net { net } {
 # in shift mode both ports carry the tester clock and the port budgets count from the mean
 # arrival over both trees. Its target is the mean rather than the latest, since the two clocks
 # are asynchronous in the functional mode and only the shift mode relates them.
+record_arrivals "before balancing"
 set tolerance 0.1
 lassign [arrival_spread $trunk_clock] earliest core_target mean
 puts [format "cts: before balancing, %s sinks arrive from %.3f to %.3f ns at the slow corner" $trunk_clock $earliest $core_target]
@@ -620,11 +752,34 @@ foreach passes {8 3} {
   set core_target $latest_arrival
 }
 
+record_arrivals "after balancing"
+
+# Report the clock-pin slew at the slow corner
+# The limit is 150 ps at the typical corner, which the slow corner reads at about 1.7 times.
+set slews {}
+foreach clock [list $trunk_clock $local_clock] {
+  foreach iterm [network_sinks [network_nets $root_net($clock)]] {
+    lappend slews [list [get_property [sta_pin $iterm] slew_max] [$iterm getNet]]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach item $slews {
+  if { [lindex $item 0] > 0.25 } {
+    incr over
+  }
+}
+puts [format "cts: clock-pin slew at the slow corner up to %.3f ns on %s, %d pins over 0.25 ns" \
+        [lindex $slews 0 0] [[lindex $slews 0 1] getName] $over]
+
 # Read the constraints again with the tree built
 # The port delays then count from a register near the mean arrival of each clock.
 set ::clock_tree_built 1
+# Repair on the global-route estimate that the balancing measured, since the placement estimate
+# reads the tree differently and repaired hold against arrivals the layout never has.
 read_constraints
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+refresh_shift_offset
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 
@@ -633,7 +788,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 
 # Legalize the tree and the repair buffers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 optimize_mirroring
 if { [catch { check_placement -verbose } message] } {

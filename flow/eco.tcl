@@ -11,6 +11,7 @@ if { [info exists ::env(ECO_REPORT)] } {
   set ::env(IN_ODB) $::env(OUT_ODB)
   load_database
   estimate_parasitics -global_routing
+  refresh_shift_offset
   report_routed 6_4_eco
   exit 0
 }
@@ -50,6 +51,7 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef_dir/$corner.spef
 }
+refresh_shift_offset
 # Find what is left to fix
 proc violations {} {
   return [list \
@@ -59,8 +61,20 @@ proc violations {} {
     [sta::max_capacitance_violation_count]]
 }
 lassign [violations] setup hold slews capacitances
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
-        $setup $hold $slews $capacitances]
+set antennas [check_antennas]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
+        $setup $hold $slews $capacitances $antennas]
+
+# Keep the routed database as it is when nothing is left to fix
+if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 } {
+  puts "eco: nothing to fix, the routed database passes unchanged"
+  save_stage 6_4_eco
+  set ::env(ECO_REPORT) 1
+  if { [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message] } {
+    fail "timing report of the ECO database: $message"
+  }
+  exit 0
+}
 
 # Record the placement, so that only what the repair touches is rerouted
 set before [dict create]
@@ -72,9 +86,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Give every load of a tie net a tie cell of its own beside it
-# Synthesis shares one tie cell among loads up to 1 mm apart, and on run routed_1 such nets
-# broke the 0.75 ns slew limit at 66 pins, SRAM port-1 address pins most of all. repair_design
+repair_design
 # leaves constant nets alone. The old nets lose their wires, since their loads moved.
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -100,7 +112,9 @@ foreach name $tie_nets {
 # Buffer every data port, so that no port meets logic directly
 # The buffers stand at the pins, and the repair below sizes them for the port budgets.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+# Repair with the margins of the global-route stage on slew and capacitance, since a pin within
+# a few picoseconds of its limit after one round can end over it after the reroute
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 # The full reroute below moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns,
 # the slow corner went from +0.005 to -0.007 ns in run routed_1.
@@ -135,7 +149,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

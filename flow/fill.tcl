@@ -25,5 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "fill: $fillers fill cells"
 
 estimate_parasitics -global_routing
+refresh_shift_offset
 report_routed 6_3_fill " fill $fillers"
 save_stage 6_3_fill

@@ -20,7 +20,9 @@ proc fail { message } {
 # Timing model of one corner, in a session of its own
 # With several corners loaded, a model takes the slow corner's clock-to-output at the fast one
 # too, which would hide hold misses at the chip level. The SDC leaves out set_driving_cell,
-# which would otherwise be counted into every arc from a port.
+# which would otherwise be counted into every arc from a port. It leaves out set_load too:
+# the output nets' parasitics are reduced with the load in place, and the model's load
+# tables would then add it a second time to every clock-to-output arc.
 if { [info exists ::env(MODEL_CORNER)] } {
   set corner $::env(MODEL_CORNER)
   set name [dict get $corner_names $corner]
@@ -34,7 +36,7 @@ if { [info exists ::env(MODEL_CORNER)] } {
   set in [open $flow_root/constraints/func.sdc]
   set out [open $model_sdc w]
   foreach line [split [read $in] "\n"] {
-    if { ![string match "set_driving_cell*" [string trim $line]] } {
+    if { ![regexp {^(set_driving_cell|set_load)\M} [string trim $line]] } {
       puts $out $line
     }
   }
@@ -55,8 +57,46 @@ write_db $::env(OUT_ODB)
 write_def $base.def
 write_verilog $base.v
 write_abstract_lef -bloat_occupied_layers $base.lef
+
+# Drop the met5 obstruction from the abstract
+# The bloat covers every layer that holds a shape, met5 too, where the chip's straps must cross
+# the block. The block's only met5 is the strap segments over the SRAMs, which stay as pins.
+set in [open $base.lef]
+set lines [split [read $in] "\n"]
+close $in
+set kept {}
+set obstruction 0
+set dropping 0
+foreach line $lines {
+  set text [string trim $line]
+  if { $text == "OBS" } {
+    set obstruction 1
+  } elseif { $obstruction && $text == "END" } {
+    set obstruction 0
+    set dropping 0
+  } elseif { $obstruction && [regexp {^LAYER (\S+) ;} $text -> layer] } {
+    set dropping [expr { $layer == "met5" }]
+  }
+  if { !$dropping } {
+    lappend kept $line
+  }
+}
+set out [open $base.lef w]
+puts -nonewline $out [join $kept "\n"]
+close $out
+
+# Copy the SDC of each mode for the routed block
+# A fresh session would leave the clocks ideal, so each copy first declares the tree built, as the
+# sign-off timing does, and its port budgets then count from the mean clock arrival.
 foreach mode {func shift} {
-  file copy -force $flow_root/constraints/$mode.sdc $base.$mode.sdc
+  set in [open $flow_root/constraints/$mode.sdc]
+  set body [read $in]
+  close $in
+  set out [open $base.$mode.sdc w]
+  puts $out "# Copy of constraints/$mode.sdc for the routed block, written by flow/final.tcl"
+  puts $out "set ::clock_tree_built 1"
+  puts -nonewline $out $body
+  close $out
 }
 puts "final: wrote $::env(OUT_ODB), $base.def, $base.v, $base.lef and the SDC copies"
 

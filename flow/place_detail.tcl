@@ -2,6 +2,22 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put each SRAM's pin registers beside its pins again, after the placer's moves
+puts "place: [llength [place_pin_registers]] SRAM pin registers moved beside their pins"
+
+# Give every load of a tie net a tie cell of its own beside it
+# Synthesis shares one tie cell among loads up to 1 mm apart, and on run routed_1 such nets
+# broke the 0.75 ns slew limit at 66 pins, SRAM port-1 address pins most of all.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation 5 $tie_library/$tie_cell/$port
+}
+
+# Buffer every data port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 estimate_parasitics -placement
 
 # Buffer for slew, capacitance and fanout
@@ -11,8 +27,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 # Legalize
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 move_out_of_blockages
 detailed_placement
 
@@ -20,7 +35,6 @@ detailed_placement
 # The legalizer ignores soft blockages and leaves repair buffers in the channels. Hard
 # copies of them stand for a second pass, with the ties fixed where the first pass put
 # them, because the SRAMs' port-1 ties belong in the gaps.
-set block [ord::get_db_block]
 set hard_copies {}
 foreach blockage [$block getBlockages] {
   if { [$blockage isSoft] } {

@@ -74,8 +74,11 @@ if { [llength [$block getBlockages]] > 0 } {
 # Engine regions in front of each workspace
 # The placer's own fence regions diverged here (GPL-0305), so the engines are guided by
 # seeding instead: the initial placement is moved into each region before the Nesterov
-# passes, which then spread the cells from there.
-set region_depth [expr { 420 * $dbu }]
+# passes, which then spread the cells from there. Each region is as deep as the engine's cell
+# area needs at the placement density, up to 900 um of the band. At a fixed 420 um, which
+# holds less than half that area, 8% and 32% of the engines' cells stayed in their regions.
+set density 0.55
+set depth_limit [expr { 900 * $dbu }]
 set region_gap [expr { 3 * $dbu }]
 set engine_insts [dict create]
 foreach inst [$block getInsts] {
@@ -104,6 +107,12 @@ foreach engine [lsort -integer [dict keys $engine_insts]] {
     exit 1
   }
   set box [$workspace getBBox]
+  set area 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+  }
+  set region_depth [expr { min($depth_limit, round($area / ($density * [$box getDX]))) }]
   if { [$box yMax] <= $core_middle } {
     set y1 [expr { [$box yMax] + $region_gap }]
     set y2 [expr { min($y1 + $region_depth, [$core yMax]) }]
@@ -136,7 +145,7 @@ proc report_engines { engines label } {
 }
 
 # Initial placement
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 global_placement -skip_nesterov_place
 report_engines $engines initial
 
@@ -177,9 +186,21 @@ foreach item $engines {
 }
 report_engines $engines seeded
 
+# Hold each SRAM's pin registers beside its pins while the rest is placed
+# Placed freely, the capture registers of the west banks sat beside those of the middle banks,
+# and their read data crossed 650 um through four to six repeaters on the half-period path.
+set pin_registers [place_pin_registers]
+foreach inst $pin_registers {
+  $inst setPlacementStatus FIRM
+}
+puts "place: [llength $pin_registers] SRAM pin registers held beside their pins"
+
 # Place
-global_placement -skip_initial_place -timing_driven -density 0.55
+global_placement -skip_initial_place -timing_driven -density $density
 report_engines $engines placed
+foreach inst $pin_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Clear the channels
 move_out_of_blockages

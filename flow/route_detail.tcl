@@ -11,6 +11,7 @@ if { [info exists ::env(ROUTE_REPORT)] } {
   set ::env(IN_ODB) $::env(OUT_ODB)
   load_database
   estimate_parasitics -global_routing
+  refresh_shift_offset
   report_routed 6_2_droute " drc $::env(ROUTE_VIOLATIONS) antennas $::env(ROUTE_ANTENNAS)"
   exit 0
 }

@@ -51,6 +51,7 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 # Only the legalization runs inside the incremental route, since the resizer's estimate refuses
 # to run there (EST-0104).
 estimate_parasitics -global_routing
+refresh_shift_offset
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # The margins cover the step from this estimate to the extracted layout. On the first routed
@@ -60,9 +61,8 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 
 # Legalize the repair and reroute what moved
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
 global_route -start_incremental
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 if { [catch { check_placement -verbose } message] } {
   fail "check_placement: $message"
@@ -75,6 +75,7 @@ global_connect
 check_macros
 check_supplies
 estimate_parasitics -global_routing
+refresh_shift_offset
 report_routed 6_1_groute " overflow $overflow"
 if { ![check_setup -verbose] } {
   fail "check_setup reports unconstrained or unclocked objects"
