@@ -117,8 +117,8 @@ one header line per chain and one line per flop:
 .. code-block:: text
 
    chain 7 scan_in[7] scan_out[7] 1740
-   0 u_region_store/bank\[2\].wrapper.mask_q\[1\]$_DFF_P_ core_clk
-   1 u_region_store/bank\[2\].wrapper.mask_q\[2\]$_DFF_P_ core_clk
+   0 u_region_store/bank\[2\].wrapper.mask_register.mask_q\[1\]$_DFF_P_ core_clk
+   1 u_region_store/bank\[2\].wrapper.mask_register.mask_q\[2\]$_DFF_P_ core_clk
    ...
    1523 u_ahb_port/core_up_q$_DFF_PN0_ core_clk
    # lockup scan_lockup_7_0

@@ -182,8 +182,10 @@ behaviour of each reset alone and the minimum lengths are given in
 
 Every register group of eight bits or more with a common enable is clocked
 through the ``clock_gate`` wrapper around sky130_fd_sc_hd__sdlclkp, whose test
-enable is tied to ``scan_en``. Each engine also has a coarse gate that stops
-its clock while it is idle.
+enable is tied to ``scan_en``. Each engine stops its datapath clock while it
+is idle. The idle enable (``fit_active``) goes into every datapath gate, both
+the ``active_gate`` of each datapath unit and every register group's gate, so
+no register is behind more than one gate.
 
 Memories
 --------
@@ -198,11 +200,11 @@ Memories
    * - Region bank
      - sky130_sram_2kbyte_1rw1r_32x512_8
      - 4
-     - ``sram_bank``
+     - ``sram_wrapper`` (``ADDR_WIDTH`` 9)
    * - Workspace
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - 1 per engine
-     - ``sram_workspace``
+     - ``sram_wrapper`` (``ADDR_WIDTH`` 8, ``FULL_WORD`` 1)
 
 Only port 0 of each macro is used. Port 1 is disabled: ``csb1`` is held
 high and its address is tied low. Its clock pin is joined to the port-0
@@ -211,7 +213,8 @@ unclocked in static timing. Read data appears after the
 falling edge of the clock, so every macro's read data is registered at the
 next rising edge by flops inside the wrapper, with no logic in between.
 Address, data and controls into a macro come straight from flops in the
-wrapper. A read issued in cycle *n* (inputs presented to the wrapper before
+wrapper. The workspace is only written in full words, so its write mask is
+tied high. A read issued in cycle *n* (inputs presented to the wrapper before
 rising edge *n*) is visible at the wrapper's ``read_data`` output after rising
 edge *n+2*.
 

@@ -183,8 +183,15 @@ Runs
        allowed). 40 regions against a held and then slow output, which
        overflows the queue. Every channel in back-to-back 63-sample pulses,
        which keeps the queue full for most of the segment. A slow consumer
-       with ``hit_ready`` high one cycle in four
-     - Back-pressure, the loss counters, the output hold rule
+       with ``hit_ready`` high one cycle in four. Then, with ``hit_ready``
+       low, one-sample regions fill the engines, the output and the queue
+       until ``STATUS`` shows 24 queued, and a pulse on every channel holds
+       the remaining 40 slots. Channel 5 closes, so its region is lost to
+       the full queue, and reopens at the next edge, which ``LOST_NO_SLOT``
+       must count once. Channel 9 reopens at the third edge and must
+       find the returned slot. Every region opened must be fitted or counted
+     - Back-pressure, the loss counters including ``LOST_NO_SLOT``, the
+       output hold rule
    * - ``config``
      - Three segments with the FIT_CONTROL values 0/0x0000, 7/0x0000 and
        3/0xFFFF (MAX_ITERATIONS/STEP_LIMIT), so that the fits run exactly
@@ -192,8 +199,16 @@ Runs
        channels change
        threshold and hysteresis in mid-traffic, in a window where the
        channel is quiet, and a pulse then opens only under the new setting.
-       One threshold is raised to keep a later pulse out
-     - FIT_CONTROL mapping, configuration changes in mid-traffic
+       One threshold is raised to keep a later pulse out. Then directed
+       checks: a threshold raised while channel 11 has a region open, which
+       must close the region at a later sample before it is cut. One
+       channel's samples in consecutive cycles across a cut at the 64th
+       sample and across a close and reopen, each giving two regions. A
+       FIT_CONTROL write during a three-peak fit, which must leave that fit
+       at one iteration and a step limit of 0, while a region that closes
+       after the write is fitted with the new values
+     - FIT_CONTROL mapping, configuration changes in mid-traffic, under an
+       open region and during a fit
    * - ``ahb``
      - Reset values of every register. Every read-write register written
        and read back back to back. A read at once after a write. ERROR
@@ -203,9 +218,15 @@ Runs
        NONSEQ transfer while another slave holds ``ahb_hready`` low,
        without effect. Dropped-sample counting and the write clear of every
        counter. Accesses while the core is in reset (ERROR) and from the
-       first fab_clk cycle after its release (ERROR only in the first four
-       cycles). Accesses in the first cycle after a fab reset
-     - Register map, access rules, review finding 6
+       first fab_clk cycle after its release (ERROR only at the first three
+       edges). A write and a read sampled at the fourth edge after a core
+       reset, with the release stepped through one fab_clk period in eight
+       steps, which must both be performed. Accesses in the first cycle
+       after a fab reset. A transfer presented during a fab reset and
+       withdrawn before its release, which must get no response and change
+       no register
+     - Register map, access rules, the first access after each reset,
+       review finding 6
    * - ``handshake_reset``
      - A core reset of minimum length at each core_clk cycle of a write and
        of a read handshake, then a fab reset of minimum length at each
@@ -236,9 +257,12 @@ Runs
        counts and widths of 0.6 to 8 samples. Their pedestals and noise make
        the residual diagonal of the three-peak fits reach every
        normalization shift from 2 to 10, and the generator prints the shifts
-       that every diagonal entry reaches
+       that every diagonal entry reaches. ``hit_ready`` is low in every
+       second cycle, and the run fails unless it holds a record at least
+       once between two records of one region
      - Two- and three-peak fits on every engine: lane entries, exponents of
-       the solve, Jacobian setup, back substitution
+       the solve, Jacobian setup, back substitution. The hold rule inside a
+       multi-peak region
 
 Figures
 -------
@@ -300,16 +324,32 @@ edge gives wrong data in two-state simulation. ``tb/models/`` also holds a
 model of ``sky130_fd_sc_hd__sdlclkp_2`` for builds with Verilator outside the
 sign-off command, which makes its own from the Liberty view.
 
-Mutation check
---------------
+Coverage and mutation check
+---------------------------
 
-You run the mutation check with the bench through the sign-off command::
+You run the coverage and mutation checks with the bench through the sign-off
+command::
 
-   signoff run signoff/flagstaff_hf.toml --only design,bench,mutants
+   signoff run signoff/flagstaff_hf.toml --only design,bench,coverage,mutants
 
-With the runs above it catches 29 of the 30 mutants drawn over all modules
-and 18 of the 20 drawn in control logic, against bars of 26 and 14. The
-three survivors change no behaviour at the ports:
+The bench, coverage and mutants checks of the sign-off command gave the
+following on the sources of commit 5303da4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - Line coverage
+     - 99.03% (1,729 of 1,746)
+   * - Branch coverage
+     - 98.52% (864 of 877)
+   * - Mutants caught, all modules
+     - 30 of 30 (bar 26)
+   * - Mutants caught, control logic
+     - 19 of 20 (bar 14)
+
+The one survivor changes no behaviour at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -317,39 +357,28 @@ three survivors change no behaviour at the ports:
 
    * - Mutant
      - Why no port shows it
-   * - ``engine_solver.v``: ``b_capture_q`` of engine 1 never reset
-     - The register runs on the engine's coarse clock gate, so a stale 1
-       outlasts a core reset and loads one solution register in the first
-       cycles of the next fit. Every solution register that a fit reads is
-       written again in the same iteration, by the last pivot or the back
-       substitution, before it is read.
-   * - ``engine_solver.v``: lane A issue forced on through the back
-       substitution of engine 1
+   * - ``engine_solver.v``: ``back_go & ~back_lane`` stuck at 1 in the
+       logic of ``a_go`` of engine 1, which forces the lane A issue on
+       through the back substitution
      - Only the issue valid is forced. The forced issue keeps the default
        mode, which writes no entry and is never captured.
-   * - ``sram_wrapper.v``: write mask bit 2 of region bank 3 stuck at 1
-     - An even-sample write then also writes the low byte of the odd half.
-       The odd sample of the same word is always written after it, and a
-       region is read only after it has closed. The wrong byte is left only
-       in the upper half of the last word of an odd-length region, which no
-       unit reads.
 
 Limits of the bench
 -------------------
 
-- ``LOST_NO_SLOT`` cannot count by design. A slot stays counted in the
-  queue until its copy ends, so 40 open regions and 24 queued ones use the
-  64 slots exactly, and a channel that opens always finds a free slot. The
-  bench checks that the counter stays at zero and enters the loss sum, but
-  no test reaches the branch that counts it.
+- ``LOST_NO_SLOT`` counts only in one narrow case: a channel that reopens
+  within two cycles of losing its region to a full queue while every other
+  slot is held. The ``backpressure`` run builds that case once, with the
+  reopening at the next edge, and the counter must read 1. Elsewhere the
+  bench checks only that it enters the loss sum.
 - Where losses are allowed, the model cannot say which regions are lost,
   so the bench checks only that the losses add up. Whether the lost ones
   are the right ones is not checked.
-- A configuration change is checked only in a window where the channel is
-  quiet. A change that meets an open region has more than one allowed
-  outcome, and no case covers it.
-- A FIT_CONTROL change is made only between segments, because the
-  specification leaves free which limits a fit in progress uses.
+- Where the specification leaves the order of a configuration change free
+  (samples that arrive during a CHANNEL_CONFIG write, a region that waits or
+  is seeded across one, a region that closed before a FIT_CONTROL write's
+  response), no case depends on the order, so the order that the RTL takes
+  is not checked.
 - Only the phase drift of fab_clk varies the relation between the clocks.
   The bench does not model metastability, so a synchronizer that resolves
   late is never seen.
