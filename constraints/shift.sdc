@@ -66,6 +66,7 @@ set_false_path -hold -from $fab_clock_pins -to [get_pins -of_objects $core_flops
 
 # The same holds the other way, from the core_clk tree into the D pin of a fab_clk flop, where
 # the AHB read data enter the bus side.
-set core_clock_pins [get_fanout -from [get_ports core_clk] -flat -endpoints_only]
+# Only register clock pins start a path, so the tree's antenna diodes are left out of the list.
+set core_clock_pins [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports core_clk] -flat -endpoints_only]] -filter "is_register_clock == 1"]
 set fab_flops [get_cells -of_objects $fab_clock_pins -filter "ref_name !~ sky130_fd_sc_hd__dl*"]
 set_false_path -hold -from $core_clock_pins -to [get_pins -of_objects $fab_flops -filter "name == D"]
