@@ -25,6 +25,81 @@ proc fail { message } {
 
 set block [ord::get_db_block]
 
+# Split the loads of a clock net into compact groups, each behind a buffer of its own
+# A leaf net whose registers spread wide gives their clock pins a slow edge. Every group gets a
+# buffer sized for its loads, the one nearest the driver too, so that the net's sinks keep the
+# same arrival among themselves. Returns the number of buffers inserted.
+proc split_clock_net { net max_span prefix { min_groups 2 } } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr { $max_span * $dbu }]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend keyed [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+  }
+  if { [llength $keyed] < 2 } {
+    return 0
+  }
+
+  # Group by columns of the span's width, then by rows within each column
+  set groups {}
+  foreach column [group_by_coordinate [lsort -integer -index 0 $keyed] 0 $limit] {
+    foreach group [group_by_coordinate [lsort -integer -index 1 $column] 1 $limit] {
+      lappend groups $group
+    }
+  }
+  if { [llength $groups] < $min_groups } {
+    return 0
+  }
+  set inserted 0
+  foreach group $groups {
+    set xs [lmap item $group { lindex $item 0 }]
+    set ys [lmap item $group { lindex $item 1 }]
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu }]
+    set pins {}
+    foreach item $group {
+      set iterm [lindex $item 2]
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set buffer_cell [expr { [llength $pins] <= 6 ? "sky130_fd_sc_hd__clkbuf_4" :
+                            [llength $pins] <= 14 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
+    set name ${prefix}_$::split_count
+    set net_option [expr { [llength $pins] > 1 ? [list -net [$net getName]] : {} }]
+    insert_buffer -buffer_cell $buffer_cell {*}$net_option -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr ::split_count
+    incr inserted
+  }
+  return $inserted
+}
+set ::split_count 0
+
+# Cut a sorted list of {x y item} into runs no longer than a limit along one coordinate
+proc group_by_coordinate { items index limit } {
+  set groups {}
+  set group {}
+  set start 0
+  foreach item $items {
+    set value [lindex $item $index]
+    if { [llength $group] > 0 && $value - $start > $limit } {
+      lappend groups $group
+      set group {}
+    }
+    if { [llength $group] == 0 } {
+      set start $value
+    }
+    lappend group $item
+  }
+  if { [llength $group] > 0 } {
+    lappend groups $group
+  }
+  return $groups
+}
+
 # Extract the routed database at the slow and fast corners, in a session of its own
 # Extraction drops the router's patches from the database, so the ECO session must not run it.
 set spef_dir $::env(FLOW_BUILD)/eco_parasitics
@@ -52,6 +127,21 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef_dir/$corner.spef
 }
 refresh_shift_offset
+
+# Register clock pins whose edge is slower than the typical-corner limit allows
+# The limit is 150 ps at the typical corner, and the slow corner reads a clock edge about 1.58
+# times slower (run routed_2), so 0.23 ns here keeps a margin.
+proc slow_clock_nets {} {
+  set nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > 0.23 } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 # Find what is left to fix
 proc violations {} {
   return [list \
@@ -62,11 +152,12 @@ proc violations {} {
 }
 lassign [violations] setup hold slews capacitances
 set antennas [check_antennas]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
-        $setup $hold $slews $capacitances $antennas]
+set clock_nets [slow_clock_nets]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets, %d clock nets with slow register pins" \
+        $setup $hold $slews $capacitances $antennas [dict size $clock_nets]]
 
 # Keep the routed database as it is when nothing is left to fix
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 } {
+if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 && [dict size $clock_nets] == 0 } {
   puts "eco: nothing to fix, the routed database passes unchanged"
   save_stage 6_4_eco
   set ::env(ECO_REPORT) 1
@@ -86,32 +177,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
-# leaves constant nets alone. The old nets lose their wires, since their loads moved.
-set tie_nets {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == $tie_cell } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && [$iterm getIoType] == "OUTPUT" } {
-        lappend tie_nets [[$iterm getNet] getName]
-      }
-    }
-  }
+# Give the registers of each slow clock net buffers of their own in compact groups
+set clock_buffers 0
+dict for {name net} $clock_nets {
+  incr clock_buffers [split_clock_net $net 80 eco_clock_split 1]
 }
-set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
-foreach port {LO HI} {
-  repair_tie_fanout -separation 5 $tie_library/$tie_cell/$port
-}
-foreach name $tie_nets {
-  set net [$block findNet $name]
-  if { $net != "NULL" && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+puts "eco: [dict size $clock_nets] clock nets split by $clock_buffers buffers"
 
-# Buffer every data port, so that no port meets logic directly
-# The buffers stand at the pins, and the repair below sizes them for the port budgets.
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
 # a few picoseconds of its limit after one round can end over it after the reroute
 repair_design -slew_margin 20 -cap_margin 20
