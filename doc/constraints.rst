@@ -23,6 +23,7 @@ The constraints are in ``constraints/``:
    * - ``flow.sdc``
      - Synthesis, placement, clock tree and repair
      - As ``func.sdc``, with ``scan_en`` and ``scan_mode`` free and timed as
+       inputs, and a shift-mode offset on the minimum delay of the AHB
        inputs
 
 Each file stands alone, because the flow copies its SDC into its own results
@@ -214,6 +215,20 @@ synthesis on the first routed trial. In ``flow.sdc`` they are bounded by the
 20 ns ``fab_clk`` period instead, which still lies well inside the 40 ns
 shift period in which the test inputs settle.
 
+The AHB inputs and ``fab_rst_n`` need hold repair for the shift mode too.
+There the tester drives them from the mean arrival over both trees, which the
+far larger ``core_clk`` tree sets, and the ``fab_clk`` tree ends later than
+that mean. Once the tree is built, ``flow.sdc`` therefore moves their minimum
+input delay back by the ``fab_clk`` tree's lag behind the ``core_clk`` mean
+at the slow corner, and keeps 0 ns where ``fab_clk`` is not later. The
+flow's hold repair then covers those paths in both modes. The lag depends on
+the parasitics, so ``refresh_shift_offset`` in ``flow/common.tcl`` measures
+it again and sets the minimum delay after every parasitics update of the
+flow, and prints the value. Run ``routed_2``, built before the offset,
+ended with 26 shift-mode hold misses from the AHB inputs into ``fab_clk``
+registers, because the flow had timed them from the ``fab_clk`` mean alone.
+``func.sdc`` and ``shift.sdc`` keep 0 ns.
+
 Exceptions
 ----------
 
@@ -274,7 +289,10 @@ these:
      - The same premise in the other direction, where the AHB read data
        enter the bus side. Run ``routed_1`` showed these paths 0.89 ns short
        of hold at the slow corner, because the padded ``fab_clk`` tree ended
-       0.8 ns after the ``core_clk`` mean on the extracted layout
+       0.8 ns after the ``core_clk`` mean on the extracted layout. The start
+       points are the register clock pins of the ``core_clk`` tree only. The
+       tree's 667 antenna diodes are endpoints of its nets as well, and a
+       fresh session warned on each as an invalid start point
 
 The registers in the last two exceptions are found by tracing each clock port to
 its register clock pins, so no instance name is written into the SDC. The
