@@ -54,7 +54,8 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Find the flops of each clock tree, leaving out lockup latches
-set fab_clock_pins [get_fanout -from [get_ports fab_clk] -flat -endpoints_only]
+# Only register clock pins start a path, so the trees' antenna diodes are left out of the lists.
+set fab_clock_pins [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports fab_clk] -flat -endpoints_only]] -filter "is_register_clock == 1"]
 set core_flops [get_cells -of_objects [get_fanout -from [get_ports core_clk] -flat -endpoints_only] -filter "ref_name !~ sky130_fd_sc_hd__dl*"]
 
 # While shifting, every scan flop takes its scan input, so a path from the fab_clk tree into the
@@ -66,7 +67,6 @@ set_false_path -hold -from $fab_clock_pins -to [get_pins -of_objects $core_flops
 
 # The same holds the other way, from the core_clk tree into the D pin of a fab_clk flop, where
 # the AHB read data enter the bus side.
-# Only register clock pins start a path, so the tree's antenna diodes are left out of the list.
 set core_clock_pins [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports core_clk] -flat -endpoints_only]] -filter "is_register_clock == 1"]
 set fab_flops [get_cells -of_objects $fab_clock_pins -filter "ref_name !~ sky130_fd_sc_hd__dl*"]
 set_false_path -hold -from $core_clock_pins -to [get_pins -of_objects $fab_flops -filter "name == D"]

@@ -76,12 +76,16 @@ foreach inst [$block getInsts] {
 set placed_area [expr { $cell_area + $scan_growth }]
 set core_area [expr { ($placed_area + $macro_area - $tap_fraction * $macro_rowless) / ($utilization - $tap_fraction) }]
 
-# Derive a 3:2 die around it
-# With a margin m on every side, (1.5 H - 2m)(H - 2m) = core area gives H = (5m + sqrt(m^2 + 6 area)) / 3.
+# Hold the outline fixed at RTL freeze
+# The 3:2 die was derived from the frozen netlist's area at the starting utilization. Derived again
+# from the one-gate-level RTL, it grew to 2,838.30 x 1,892.20 um in run release_1_0 and missed the
+# outline goals, so the figures now stand here and the utilization follows the netlist.
+# With a margin m on every side, (1.5 H - 2m)(H - 2m) = core area gave H = (5m + sqrt(m^2 + 6 area)) / 3.
 set margin 10.0
-set die_height [expr { (5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3 }]
-set die_height [expr { ceil($die_height / 0.2) * 0.2 }]
-set die_width [expr { 1.5 * $die_height }]
+set die_height 1891.40
+set die_width 2837.10
+set derived_height [expr { ceil((5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3 / 0.2) * 0.2 }]
+puts [format "floorplan: frozen die height %.2f um, %.2f um for 45%% at this netlist" $die_height $derived_height]
 set core_x0 [expr { ceil($margin / $site_width) * $site_width }]
 set core_y0 [expr { ceil($margin / $row_height) * $row_height }]
 set core_x1 [expr { $core_x0 + floor(($die_width - $margin - $core_x0) / $site_width) * $site_width }]
