@@ -172,6 +172,51 @@ at the typical corner, and on run ``routed_2`` the slow corner read a clock
 edge 1.58 times slower, so 0.23 ns keeps a small margin. A slow clock pin
 also keeps the ECO from passing the routed database unchanged.
 
+Results
+~~~~~~~
+
+Run ``release_1_0`` built the tree as described above. On the
+global-route estimate the sinks arrived from 3.376 to 5.858 ns at ss before
+balancing (7.456 ns in run ``routed_1``), and eleven passes inserted 1,250
+delay chains. On the extracted layout, ``scripts/clock_report.tcl`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - Run ``routed_2``
+     - Run ``release_1_0``
+     - Target
+   * - core_clk skew
+     - 0.823 ns
+     - 0.925 ns
+     - 0.200 ns
+   * - core_clk insertion, latest and mean
+     - 7.477 and 7.128 ns
+     - 5.975 and 5.366 ns
+     - about 3 ns
+   * - core_clk port registers from their mean
+     - 0.255 ns
+     - 0.443 ns
+     - 0.300 ns
+   * - fab_clk port registers from their mean
+     - 0.354 ns
+     - 0.212 ns
+     - 0.300 ns
+   * - Shift-mode port registers from the mean over both trees
+     - 1.051 ns
+     - 0.483 ns
+     - 0.300 ns
+   * - Clock-pin slew at tt (sign-off clocks check)
+     - 287 ps
+     - 144.8 ps
+     - 150 ps
+
+The tree stage's repair inserted no hold buffer (2,384 in run
+``routed_1``), and the ECO split 17 clock nets by 55 buffers. The skew and
+insertion targets are missed after three attempts; the run record gives the
+cause and the next step.
+
 Checking the tree
 -----------------
 

@@ -118,10 +118,11 @@ First review
      - Unloaded trunk to the die's center, then a symmetric tree
      - Clock-tree run's skew and latency report, the skew script, sign-off
        clocks check
-     - partly closed: the trunk and H-tree are built, and the west and
-       east port registers of core_clk sit within 0.24 ns of the mean at
-       ss (run ``routed_1``); the skew over all sinks is 0.81 ns against
-       200 ps and stays open in ``signoff/pending``
+     - partly closed: the trunk and H-tree are built, and the fab_clk port
+       registers sit within 0.212 ns of their mean at ss; the core_clk port
+       registers are within 0.443 ns and the skew over all sinks is
+       0.925 ns against 200 ps (run ``release_1_0``), open in
+       ``signoff/pending``
    * - 12
      - Scan replacement and taps add about 2.5 points, so an outline sized
        from the synthesized netlist starts at 47.5%
@@ -190,3 +191,24 @@ Second review
      - closed: removed by the script, 0 disallowed in the synthesized
        netlist (``make audit-synth``) and in the final netlist and database
        (``make audit-final``, run ``routed_1``)
+   * - S6
+     - Run ``routed_1`` built a leaf tree under every tap and another under
+       every gated net, with two gate levels in series in the engines. The
+       sinks arrived from 2.9 to 7.5 ns at ss before balancing, every branch
+       was padded to the latest, the extracted skew was 0.82 ns, 2,384 hold
+       buffers went onto gate enables, and wide leaf nets gave 287 ps of
+       clock-pin slew at tt against 150 ps
+     - high
+     - One gate level, with the idle enable folded into every engine gate;
+       gates moved to their registers, SRAM clock buffers on the tap trees,
+       compact leaves, no drive-1 tree cells, delay chains counted at their
+       extracted speed, repair on the estimate the tree was balanced on, and
+       the ECO's split of clock nets with slow register pins
+     - The clock tree stage's arrival record, ``scripts/clock_report.tcl``
+       on the extracted final layout, and the sign-off command's clocks check
+     - partly closed (run ``release_1_0``): the latest arrival before
+       balancing fell from 7.456 to 5.858 ns and the insertion on the
+       extracted layout from 7.48 to 5.98 ns, the tree stage put no hold
+       buffer in (2,384 before), the clock-pin slew at tt passes at
+       144.8 ps and DRC is clean; the skew is 0.925 ns at ss against
+       200 ps, open in ``signoff/pending`` after three attempts

@@ -300,8 +300,11 @@ simulations below ran on a copy in which those 468 buffers were renamed.
    * - Shift simulation (``make scan-sim-final``)
      - Final, runs ``routed_1`` and ``routed_2``
      - PASS, all 8 chains, 1,805 bits shifted through each
+   * - Shift simulation (``make scan-sim-final``)
+     - Final, run ``release_1_0``
+     - PASS, all 8 chains of 1,737 flops, 65 bits out of each in order
    * - Four-state simulation (``make xprop-final``)
-     - Final, runs ``routed_1`` and ``routed_2``
+     - Final, runs ``routed_1``, ``routed_2`` and ``release_1_0``
      - PASS, 11 control outputs known from reset on
    * - Four-state simulation
      - Synthesized (ORFS, hierarchical)
@@ -314,8 +317,10 @@ simulations below ran on a copy in which those 468 buffers were renamed.
 Capture
 -------
 
-The two clock trees are balanced against each other only to within about
-0.8 ns on the extracted layout (run ``routed_1``). While shifting this does
+The two clock trees are balanced against each other only roughly: on the
+extracted layout of run ``release_1_0`` the fab_clk tree's mean arrival is
+0.30 ns after the core_clk tree's at the slow corner, and the sinks of both
+spread over 0.93 ns (0.8 ns in run ``routed_1``). While shifting this does
 not matter, because every flop takes its scan input and the step between the
 trees goes through a lockup latch. In a capture cycle with ``scan_en`` low,
 the functional paths between the trees are live. With one tester clock on

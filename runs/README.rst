@@ -105,6 +105,38 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - not run in the decks
      - 47.89%, 533,114 instances with fill
+   * - ``placement_units``
+     - the placement of ``routed_2`` drawn and measured by unit
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - engines 7.9% and 31.7% in their seed regions
+   * - ``views_routed_2``
+     - hand-off views of ``routed_2`` checked in fresh sessions
+     - as ``routed_2``
+     - as ``routed_2``
+     - as ``routed_2``
+     - as ``routed_2``
+     - not run in the decks
+     - models within 16 ps of the block as modelled
+   * - ``release_1_0``
+     - ``make signoff`` from a clean checkout, one gate level and the rebuilt clock tree
+     - +0.229 ns, extracted
+     - 0
+     - +0.151 ns at ss, +0.012 ns at ff (flow constraints)
+     - 0
+     - 0
+     - 47.73%, 532,882 instances with fill
+   * - ``views_release_1_0``
+     - hand-off views of ``release_1_0`` checked in fresh sessions
+     - as ``release_1_0``
+     - as ``release_1_0``
+     - as ``release_1_0``
+     - as ``release_1_0``
+     - as ``release_1_0``
+     - models within 13 ps of the block as modelled; one north pin a track off
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,
