@@ -91,9 +91,9 @@ stitching. On the stitched database it then runs the sign-off tool's early
 checks (constraints, exceptions and taps in both modes), the floorplan and
 scan check, and a four-state simulation of the stitched netlist. Each of the
 project's own checks is also run once on a broken input, where it must fail.
-A run of `.ci/run` on a clean clone of commit b80c6d0 with an empty HOME
-passed in 1,909 s (32 minutes), with a layout build beside it on the same
-machine. CI aims at 20 minutes. What keeps it longer is the flow's
+A run of `.ci/run` on a clean clone of commit 8c04df2 with an empty HOME
+passed in 1,620 s (27 minutes), with an ECO run beside it on the same
+machine (b80c6d0: 1,909 s beside a layout build). CI aims at 20 minutes. What keeps it longer is the flow's
 timing-driven global placement of 145,000 instances, about 23 minutes on 8
 threads, which the flow through global placement cannot leave out.
 
