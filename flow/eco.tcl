@@ -186,9 +186,6 @@ puts "eco: [dict size $clock_nets] clock nets split by $clock_buffers buffers"
 
 # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
 # a few picoseconds of its limit after one round can end over it after the reroute
-# clkbuf_1 stays out of the repair: in run release_1_0 the repair put it in front of 250 um
-# SRAM address nets, which after the reroute gave those pins 1.33 ns of slew.
-set_dont_use sky130_fd_sc_hd__clkbuf_1
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 # The full reroute below moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns,
