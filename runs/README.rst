@@ -137,6 +137,14 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - as ``release_1_0``
      - as ``release_1_0``
      - models within 13 ps of the block as modelled; one north pin a track off
+   * - ``release_1_0_eco``
+     - ECO and final stages again with clkbuf_1 kept out of the repair, some sign-off checks
+     - +0.203 ns, extracted
+     - 0
+     - +0.158 ns at ss, +0.013 ns at ff (flow constraints)
+     - 0
+     - not run in the decks
+     - 47.73%, 532,859 instances with fill; the same 21 slew misses
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

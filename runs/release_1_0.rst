@@ -385,9 +385,11 @@ What failed and what comes next
   bank 1's address nets with clkbuf_1 buffers (``load_slew20365`` at
   (890.6, 473.3) driving ``addr0[3]`` at (814, 300)). After the reroute the
   net carried 0.05 pF and the pin saw 1.334 ns. Nothing timed the database
-  after the reroute except the report, which listed the 21 pins. The fix is
-  to keep clkbuf_1 out of the repair cells and to time the rerouted database
-  in the ECO, with one more round where a limit is broken.
+  after the reroute except the report, which listed the 21 pins. A rerun of
+  the ECO with clkbuf_1 kept out of the repair put a buf_1 in the same place
+  and gave the same 1.34 ns (``runs/release_1_0_eco.rst``), so the fix is to
+  time the rerouted database in the ECO and repair again where a limit is
+  broken.
 - Outline goals. The floorplan derived the die from the netlist's area, and
   the one-gate RTL added 2,584 um2 of cells. Commit 8c04df2 holds the frozen
   outline. It also moves the north pins back to their ``routed_2`` places:
