@@ -19,30 +19,39 @@ proc ports { args } {
   return [lsort -dictionary $names]
 }
 
-proc track { value offset pitch } {
-  return [expr { $offset + round(($value - $offset) / $pitch) * $pitch }]
-}
-
-# Place a list of pins along an edge, from first in steps of step
+# Place a list of pins along an edge, from the track nearest first, in steps of step
+# The first position is rounded to a track once and every later pin steps whole tracks from it,
+# so that a first position halfway between two tracks cannot put one pin a track off its
+# neighbours. Every pitch above is a whole number of tracks.
 proc place_pin_list { names edge first step } {
   global die_width die_height pin_length
-  set position $first
+  switch $edge {
+    west - east { lassign {0.34 0.68} offset pitch }
+    north { lassign {0.23 0.46} offset pitch }
+  }
+  set track [expr { round(($first - $offset) / $pitch) }]
+  set tracks_per_step [expr { round($step / $pitch) }]
+  if { abs($tracks_per_step * $pitch - $step) > 1e-6 } {
+    puts "floorplan: FAIL pin step $step is not a whole number of $pitch um tracks"
+    exit 1
+  }
   foreach name $names {
+    set position [expr { $offset + $track * $pitch }]
     switch $edge {
       west {
         place_pin -pin_name $name -layer met3 -pin_size [list $pin_length 0.3] \
-          -location [list [expr { $pin_length / 2 }] [track $position 0.34 0.68]]
+          -location [list [expr { $pin_length / 2 }] $position]
       }
       east {
         place_pin -pin_name $name -layer met3 -pin_size [list $pin_length 0.3] \
-          -location [list [expr { $die_width - $pin_length / 2 }] [track $position 0.34 0.68]]
+          -location [list [expr { $die_width - $pin_length / 2 }] $position]
       }
       north {
         place_pin -pin_name $name -layer met2 -pin_size [list 0.14 $pin_length] \
-          -location [list [track $position 0.23 0.46] [expr { $die_height - $pin_length / 2 }]]
+          -location [list $position [expr { $die_height - $pin_length / 2 }]]
       }
     }
-    set position [expr { $position + $step }]
+    incr track $tracks_per_step
   }
 }
 
