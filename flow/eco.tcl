@@ -113,20 +113,38 @@ if { [info exists ::env(ECO_EXTRACT)] } {
   }
   exit 0
 }
-file delete -force $spef_dir
-file mkdir $spef_dir
-set ::env(ECO_EXTRACT) 1
-if { [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message] } {
-  fail "extraction of $::env(IN_ODB): $message"
-}
-unset ::env(ECO_EXTRACT)
-foreach corner {slow fast} {
-  if { ![file exists $spef_dir/$corner.spef] } {
-    fail "no parasitics extracted at the $corner corner"
+
+# Time a database on its extracted wires, with the global route open for changes
+# Every net first gets the placement estimate and then its extracted parasitics, so that a net
+# that the repair builds or changes is timed on the estimate. Without the estimate such a net had
+# no wire at all (EST-0027), and in run release_1_0 the repair put a buf_1 on a 250 um SRAM
+# address net that then gave 1.33 ns of slew. The fillers are out and the global route opened
+# before the estimate, since a change to the database after it stops the repair (EST-0104).
+proc read_extracted { odb } {
+  global spef_dir
+  file delete -force $spef_dir
+  file mkdir $spef_dir
+  set in_odb $::env(IN_ODB)
+  set ::env(IN_ODB) $odb
+  set ::env(ECO_EXTRACT) 1
+  set status [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message]
+  unset ::env(ECO_EXTRACT)
+  set ::env(IN_ODB) $in_odb
+  if { $status } {
+    fail "extraction of $odb: $message"
   }
-  read_spef -corner $corner $spef_dir/$corner.spef
+  foreach corner {slow fast} {
+    if { ![file exists $spef_dir/$corner.spef] } {
+      fail "no parasitics extracted at the $corner corner"
+    }
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  refresh_shift_offset
 }
-refresh_shift_offset
 
 # Register clock pins whose edge is slower than the typical-corner limit allows
 # The limit is 150 ps at the typical corner, and the slow corner reads a clock edge about 1.58
@@ -150,115 +168,13 @@ proc violations {} {
     [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
-lassign [violations] setup hold slews capacitances
-set antennas [check_antennas]
-set clock_nets [slow_clock_nets]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets, %d clock nets with slow register pins" \
-        $setup $hold $slews $capacitances $antennas [dict size $clock_nets]]
-
-# Keep the routed database as it is when nothing is left to fix
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 && [dict size $clock_nets] == 0 } {
-  puts "eco: nothing to fix, the routed database passes unchanged"
-  save_stage 6_4_eco
-  set ::env(ECO_REPORT) 1
-  if { [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message] } {
-    fail "timing report of the ECO database: $message"
-  }
-  exit 0
-}
-
-# Record the placement, so that only what the repair touches is rerouted
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-# Repair with the fillers out and the global route open for changes
-remove_fillers
-global_route -start_incremental
-
-# Give the registers of each slow clock net buffers of their own in compact groups
-set clock_buffers 0
-dict for {name net} $clock_nets {
-  incr clock_buffers [split_clock_net $net 80 eco_clock_split 1]
-}
-puts "eco: [dict size $clock_nets] clock nets split by $clock_buffers buffers"
-
-# Repair with the margins of the global-route stage on slew and capacitance, since a pin within
-# a few picoseconds of its limit after one round can end over it after the reroute
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
-# The full reroute below moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns,
-# the slow corner went from +0.005 to -0.007 ns in run routed_1.
-repair_timing -hold -hold_margin 0.05
-
-# Delay the hold endpoints that the repair left
-# repair_timing can leave a few endpoints in every round, and a delay cell on the D pin mends them.
-set hold_buffers 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm == "NULL" || [$iterm getIoType] != "INPUT" } {
-    continue
-  }
-  set location [[$iterm getInst] getLocation]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
-    -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
-    -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-  incr hold_buffers
-}
-puts "eco: $hold_buffers delay cells on hold endpoints"
-
-# Legalize the new and resized cells only
-# Tie cells stay free, so that they can keep their padding beside a resized neighbour.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == $master
-       && $master != $tie_cell && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -masters $padded_cells -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if { [catch { check_placement -verbose } message] } {
-  fail "check_placement: $message"
-}
-
-# Take the wires off every net whose pins changed or moved
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed_nets] nets to reroute"
 
 # Route, taking the wires off any net whose pin lost its access point
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, when a new
 # neighbour blocks its access. The net is then routed again from its guide.
 proc route_changes { drc_report } {
   for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    set log $::env(REPORTS_DIR)/6_4_droute_$attempt.log
+    set log $::env(REPORTS_DIR)/6_4_droute_${::eco_round}_$attempt.log
     utl::teeFileBegin $log
     set status [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
     utl::teeFileEnd
@@ -284,32 +200,162 @@ proc route_changes { drc_report } {
   fail "detailed route still stops after three attempts"
 }
 
-# Route the changes, then fill and connect the supplies
-# Access points are found again for every pin first, since the router otherwise keeps those of
-# the first route and stops on pins of rebuilt nets (DRT-1231). The router then routes the whole
-# design again, which took about an hour on 8 threads.
-set_routing_layers -signal met1-met4 -clock met3-met4
-pin_access
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_4_congestion.rpt
-route_changes $::env(REPORTS_DIR)/6_4_route_drc.rpt
 
-# Repair antennas until none is left, at most three rounds
-# In run routed_1 one round left two nets over the ratio.
-for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
-  puts "eco: antenna repair round $round"
-  repair_antennas $diode_cell -ratio_margin 30
+# One round of repair on the extracted database, then legalization and routing of what changed
+proc repair_round { round clock_nets } {
+  global block tie_cell padded_cells diode_cell
+  # Record the placement, so that only what the repair touches is rerouted
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+
+  # Give the registers of each slow clock net buffers of their own in compact groups
+  set clock_buffers 0
+  dict for {name net} $clock_nets {
+    incr clock_buffers [split_clock_net $net 80 eco_clock_split 1]
+  }
+  puts "eco: [dict size $clock_nets] clock nets split by $clock_buffers buffers"
+
+  # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
+  # a few picoseconds of its limit after one round can end over it after the reroute
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100
+  # The full reroute below moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns,
+  # the slow corner went from +0.005 to -0.007 ns in run routed_1.
+  repair_timing -hold -hold_margin 0.05
+
+  # Delay the hold endpoints that the repair left
+  # repair_timing can leave a few endpoints in every round, and a delay cell on the D pin mends them.
+  set hold_buffers 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
+      -buffer_name eco_hold_$::hold_count -net_name eco_hold_net_$::hold_count
+    incr hold_buffers
+    incr ::hold_count
+  }
+  puts "eco: $hold_buffers delay cells on hold endpoints"
+
+  # Legalize the new and resized cells only
+  # Tie cells stay free, so that they can keep their padding beside a resized neighbour.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == $master
+         && $master != $tie_cell && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $padded_cells -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { [catch { check_placement -verbose } message] } {
+    fail "check_placement: $message"
+  }
+
+  # Take the wires off every net whose pins changed or moved
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $before $name] && [dict get $before $name] == $now } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $changed_nets] nets to reroute"
+
+  # Route the changes
+  # Access points are found again for every pin first, since the router otherwise keeps those of
+  # the first route and stops on pins of rebuilt nets (DRT-1231). The router then routes the whole
+  # design again, which took about an hour on 8 threads.
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  pin_access
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_4_congestion.rpt
   route_changes $::env(REPORTS_DIR)/6_4_route_drc.rpt
-}
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_4_antennas.rpt]
-puts "eco: $antennas nets break the antenna rule after the repair"
-filler_placement $fill_cells
-global_connect
-check_supplies
-if { ![design_is_routed] } {
-  fail "some nets are not routed after the ECO"
+
+  # Repair antennas until none is left, at most three passes
+  # In run routed_1 one round left two nets over the ratio.
+  for { set pass 1 } { $pass <= 3 && [check_antennas] > 0 } { incr pass } {
+    puts "eco: antenna repair pass $pass"
+    repair_antennas $diode_cell -ratio_margin 30
+    route_changes $::env(REPORTS_DIR)/6_4_route_drc.rpt
+  }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_4_antennas.rpt]
+  puts "eco: $antennas nets break the antenna rule after the repair"
 }
 
-save_stage 6_4_eco
+# Repair in rounds until the extracted database passes, at most two rounds
+# Each round extracts the database, repairs it, legalizes the new and resized cells and routes
+# the nets that changed. The round after the last repair only measures.
+set max_rounds 2
+set ::hold_count 0
+set round 0
+set round_odb $::env(IN_ODB)
+remove_fillers
+foreach stale [glob -nocomplain $::env(FLOW_BUILD)/6_4_eco_round*.odb] {
+  file delete $stale
+}
+while { 1 } {
+  read_extracted $round_odb
+  lassign [violations] setup hold slews capacitances
+  set antennas [check_antennas]
+  set clock_nets [slow_clock_nets]
+  puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets, %d clock nets with slow register pins" \
+          $round $setup $hold $slews $capacitances $antennas [dict size $clock_nets]]
+  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 && [dict size $clock_nets] == 0 } {
+    global_route -end_incremental
+    break
+  }
+  if { $round == $max_rounds } {
+    puts "eco: violations remain after $max_rounds rounds"
+    report_check_types -max_slew -max_capacitance -violators
+    global_route -end_incremental
+    break
+  }
+  incr round
+  set ::eco_round $round
+  repair_round $round $clock_nets
+  set round_odb $::env(FLOW_BUILD)/6_4_eco_round$round.odb
+  puts "eco: writing $round_odb"
+  write_db $round_odb
+}
+
+# Keep the routed database as it is when nothing was to fix
+if { $round == 0 } {
+  puts "eco: nothing to fix, the routed database passes unchanged"
+  file copy -force $::env(IN_ODB) $::env(OUT_ODB)
+} else {
+  filler_placement $fill_cells
+  global_connect
+  check_supplies
+  if { ![design_is_routed] } {
+    fail "some nets are not routed after the ECO"
+  }
+  save_stage 6_4_eco
+}
 set ::env(ECO_REPORT) 1
 if { [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message] } {
   fail "timing report of the ECO database: $message"
