@@ -65,8 +65,9 @@ proc split_clock_net { net max_span prefix { min_groups 2 } } {
       set iterm [lindex $item 2]
       lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    set buffer_cell [expr { [llength $pins] <= 6 ? "sky130_fd_sc_hd__clkbuf_4" :
-                            [llength $pins] <= 14 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
+    # In run release_1_1 a clkbuf_4 behind six loads over 80 um gave their pins 0.264 ns at ss
+    # (154 ps at tt), so the smallest split buffer is a clkbuf_8.
+    set buffer_cell [expr { [llength $pins] <= 14 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16" }]
     set name ${prefix}_$::split_count
     set net_option [expr { [llength $pins] > 1 ? [list -net [$net getName]] : {} }]
     insert_buffer -buffer_cell $buffer_cell {*}$net_option -load_pins $pins -location [list $x $y] \
@@ -77,6 +78,16 @@ proc split_clock_net { net max_span prefix { min_groups 2 } } {
   return $inserted
 }
 set ::split_count 0
+
+# The split buffer that drives a net, or NULL when another cell drives it
+proc split_buffer_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" && [string match "eco_clock_split_*" [[$iterm getInst] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
 
 # Cut a sorted list of {x y item} into runs no longer than a limit along one coordinate
 proc group_by_coordinate { items index limit } {
@@ -211,11 +222,22 @@ proc repair_round { round clock_nets } {
   }
 
   # Give the registers of each slow clock net buffers of their own in compact groups
+  # A net that an earlier round split already has a compact group, so its buffer is made
+  # stronger in place of a second level.
   set clock_buffers 0
+  set resized 0
   dict for {name net} $clock_nets {
+    set driver [split_buffer_of $net]
+    if { $driver != "NULL" } {
+      if { [[$driver getMaster] getName] != "sky130_fd_sc_hd__clkbuf_16" } {
+        replace_cell [$driver getName] sky130_fd_sc_hd__clkbuf_16
+        incr resized
+      }
+      continue
+    }
     incr clock_buffers [split_clock_net $net 80 eco_clock_split 1]
   }
-  puts "eco: [dict size $clock_nets] clock nets split by $clock_buffers buffers"
+  puts "eco: [dict size $clock_nets] clock nets with slow register pins, $clock_buffers split buffers inserted and $resized resized"
 
   # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
   # a few picoseconds of its limit after one round can end over it after the reroute
