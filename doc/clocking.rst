@@ -165,12 +165,17 @@ layout never had.
 The ECO stage measures every register clock pin on the extracted layout.
 Where a pin's slew is over 0.23 ns at the slow corner, the loads of its clock
 net are split into groups within 80 by 80 um, and each group gets a buffer of
-its own at its center: a clkbuf_4 for up to 6 loads, a clkbuf_8 for up to 14
-and a clkbuf_16 above. The group nearest the driver gets one too, so that the
-sinks of the net keep the same arrival among themselves. The limit is 150 ps
-at the typical corner, and on run ``routed_2`` the slow corner read a clock
-edge 1.58 times slower, so 0.23 ns keeps a small margin. A slow clock pin
-also keeps the ECO from passing the routed database unchanged.
+its own at its center: a clkbuf_8 for up to 14 loads and a clkbuf_16 above.
+The group nearest the driver gets one too, so that the sinks of the net keep
+the same arrival among themselves. A net that a split buffer already drives
+and that is still slow in a later round gets a clkbuf_16 in its place. The
+limit is 150 ps at the typical corner, and on run ``routed_2`` the slow corner
+read a clock edge 1.58 times slower, so 0.23 ns keeps a small margin. In the first
+pass of run ``release_1_1`` the ratio was 1.71 at the slowest pin (0.264 ns at ss, 154 ps
+at tt), behind a clkbuf_4, the smallest split buffer then. A slow clock pin
+also keeps the ECO from passing the routed database unchanged. The ECO
+extracts the database again after each round of repair and rerouting, and
+runs at most two rounds.
 
 Results
 ~~~~~~~
