@@ -218,7 +218,12 @@ delay chains. On the extracted layout, ``scripts/clock_report.tcl`` read:
      - 150 ps
 
 The tree stage's repair inserted no hold buffer (2,384 in run
-``routed_1``), and the ECO split 17 clock nets by 55 buffers. The skew and
+``routed_1``), and the ECO split 17 clock nets by 55 buffers. Run
+``release_1_1`` built the same tree on the frozen outline (14 taps): core_clk
+skew 0.746 ns, insertion 5.890 ns (mean 5.476 ns), core_clk port registers
+within 0.262 ns and fab_clk within 0.136 ns of their mean, the shift-mode
+tree within 0.484 ns, and 146.44 ps of clock-pin slew at tt; the tree stage
+inserted 10 hold buffers and the ECO 69 split buffers in two rounds. The skew and
 insertion targets are missed after three attempts; the run record gives the
 cause and the next step.
 

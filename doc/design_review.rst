@@ -118,11 +118,11 @@ First review
      - Unloaded trunk to the die's center, then a symmetric tree
      - Clock-tree run's skew and latency report, the skew script, sign-off
        clocks check
-     - partly closed: the trunk and H-tree are built, and the fab_clk port
-       registers sit within 0.212 ns of their mean at ss; the core_clk port
-       registers are within 0.443 ns and the skew over all sinks is
-       0.925 ns against 200 ps (run ``release_1_0``), open in
-       ``signoff/pending``
+     - partly closed: the trunk and H-tree are built, and at ss the port
+       registers sit within 0.262 ns (core_clk) and 0.136 ns (fab_clk) of
+       their clock's mean (run ``release_1_1``); the skew over all sinks is
+       0.746 ns against 200 ps and the shift-mode tree 0.484 ns against
+       300 ps (run ``release_1_1``), open in ``signoff/pending``
    * - 12
      - Scan replacement and taps add about 2.5 points, so an outline sized
        from the synthesized netlist starts at 47.5%
@@ -206,9 +206,10 @@ Second review
        the ECO's split of clock nets with slow register pins
      - The clock tree stage's arrival record, ``scripts/clock_report.tcl``
        on the extracted final layout, and the sign-off command's clocks check
-     - partly closed (run ``release_1_0``): the latest arrival before
-       balancing fell from 7.456 to 5.858 ns and the insertion on the
-       extracted layout from 7.48 to 5.98 ns, the tree stage put no hold
-       buffer in (2,384 before), the clock-pin slew at tt passes at
-       144.8 ps and DRC is clean; the skew is 0.925 ns at ss against
-       200 ps, open in ``signoff/pending`` after three attempts
+     - partly closed (runs ``release_1_0`` and ``release_1_1``): the latest
+       arrival before balancing fell from 7.456 to 5.963 ns and the
+       insertion on the extracted layout from 7.48 to 5.89 ns, the tree
+       stage put 10 hold buffers in (2,384 before), the clock-pin slew at
+       tt passes at 146.44 ps and DRC is clean; the skew is 0.746 ns at ss
+       against 200 ps (run ``release_1_1``), open in ``signoff/pending``
+       after three attempts

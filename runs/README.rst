@@ -145,6 +145,22 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - not run in the decks
      - 47.73%, 532,859 instances with fill; the same 21 slew misses
+   * - ``release_1_1_pass1``
+     - first pass of ``release_1_1``: the ECO in two rounds with new nets estimated
+     - +0.034 ns, extracted
+     - 0
+     - +0.312 ns at ss, +0.050 ns at ff (flow constraints)
+     - 0
+     - 0
+     - 47.82%, 532,249 instances with fill; electrical and outline pass, 5 clock pins at 154 ps at tt
+   * - ``release_1_1``
+     - ``make signoff`` from a clean checkout, ECO in rounds with clkbuf_8 split buffers: SIGNOFF PASS
+     - +0.057 ns (sign-off, ss)
+     - 0
+     - +0.303 ns at ss, +0.052 ns at ff (sign-off)
+     - 0
+     - 0
+     - 47.82%, 532,199 instances with fill
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

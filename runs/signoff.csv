@@ -2,18 +2,18 @@ name,figure,value
 flagstaff_hf,bench_engines,2
 flagstaff_hf,bench_region_interval_cycles,743
 flagstaff_hf,bench_three_peak_fit_cycles,13516
-flagstaff_hf,cell_area_um2,939022
+flagstaff_hf,cell_area_um2,937103
 flagstaff_hf,core_area_um2,5.26317e+06
 flagstaff_hf,die_area_um2,5.36609e+06
 flagstaff_hf,engine_cycles_per_region,1486
 flagstaff_hf,engine_region_cycles,1486
-flagstaff_hf,excepted_endpoints,10438
-flagstaff_hf,exceptions,13
-flagstaff_hf,hold_slack_ns,-0.894968
+flagstaff_hf,excepted_endpoints,10474
+flagstaff_hf,exceptions,14
+flagstaff_hf,hold_slack_ns,0.051669
 flagstaff_hf,max_delays_ns,12.5
 flagstaff_hf,period_ns,12.5
-flagstaff_hf,power_mw,104.465
-flagstaff_hf,setup_slack_ns,0.113536
-flagstaff_hf,synth_cells,92900
-flagstaff_hf,timed_endpoints,63115
-flagstaff_hf,wire_length_um,4.29593e+06
+flagstaff_hf,power_mw,107.06
+flagstaff_hf,setup_slack_ns,0.057423
+flagstaff_hf,synth_cells,92621
+flagstaff_hf,timed_endpoints,63013
+flagstaff_hf,wire_length_um,4.39135e+06
