@@ -271,7 +271,8 @@ and corners left out):
    SIGNOFF PASS flagstaff_hf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The lock check had nothing to compare in the clone, which lies outside the
-project's folder. Items of note:
+project's folder; ``signoff run signoff/flagstaff_hf.toml --only lock`` in the
+repository passed (2 of 2 items) on the same limits. Items of note:
 
 .. code-block:: text
 
