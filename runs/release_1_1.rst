@@ -7,14 +7,14 @@ two sign-off checks that failed in run ``release_1_0`` (slew on 21 SRAM
 address pins, and the outline goals) and rounds the pin positions once per
 edge. Figures that rest on the SRAMs' typical-only view are estimates.
 
-The clone started at commit 264df6e (frozen outline, pin rounding). Two
-later commits were pulled into it while the detailed route ran, before the
-ECO stage started: 0af9c71 (the ECO in rounds) and, after the first pass
-described below, 99a4da1 (split buffer sizes) with 1444f50 (two pending rows
-removed). ``make signoff`` was then run again in the same clone. The stage
+The clone started at commit 264df6e (frozen outline, pin rounding). Commit
+0af9c71 (the ECO in rounds) was pulled into it while the detailed route ran,
+before the ECO stage started. After that first pass, described below,
+commits 99a4da1 (split buffer sizes) and 1444f50 (two pending rows removed)
+were pulled and ``make signoff`` was run again in the same clone. The stage
 stamps hash the content of every input, so synthesis to fill were not run
 again, and the ECO, the final stage and the sign-off run were. Every stage
-from synthesis to fill ran on sources that are identical in 99a4da1, so the
+from synthesis to fill ran on sources that are identical in 1444f50, so the
 database is that of commit 1444f50 built from nothing.
 
 What changed
@@ -32,7 +32,8 @@ What changed
   reroute the stage extracts the database again and repairs once more where
   a limit is broken, at most two rounds, and then measures. On the filled
   database of ``release_1_0`` the first round left no slew or capacitance
-  violation on the extraction (21 pins before), with setup +0.224 ns and
+  violation on the extraction (11 slew violations before it; the old ECO had
+left 21 pins over the limit), with setup +0.224 ns and
   hold +0.051 ns; the second round split one more clock net and ended clean
   (trial in a scratch folder with 7 threads, not released).
 - ECO, after the first pass. The smallest clock split buffer is a clkbuf_8,
