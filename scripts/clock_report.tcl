@@ -6,9 +6,13 @@ set corner_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set modes {func shift}
 
 # Limits of the clocking plan
+# The insertion budget is the top of the tree measured in run release_1_1 (2.7 to 2.9 ns from
+# the pin to the taps at ss) with one tap tree, one gate and one leaf net, as the clocking
+# document derives it.
 set skew_limit 0.200
-set insertion_limit 3.0
+set insertion_limit 4.0
 set port_limit 0.300
+set tree_offset_limit 0.200
 
 # The core reset is asynchronous and bounded by a maximum delay, so it has no port registers.
 set asynchronous_ports {core_rst_n}
@@ -192,6 +196,82 @@ dict for {clock pins} $sinks {
     puts [format "INFO insertion %s %s: %.3f ns, mean %.3f ns" $where $clock $latest $mean]
   }
 }
+
+# Clock port that a pin's clock comes from, traced back through the tree cells
+proc source_port { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  for { set depth 0 } { $depth < 64 && $iterm != "NULL" } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if { [$other getIoType] == "OUTPUT" } {
+        set driver $other
+      }
+    }
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm "NULL"
+    foreach name {A CLK} {
+      if { [$inst findITerm $name] != "NULL" } {
+        set iterm [$inst findITerm $name]
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# In shift mode both ports carry the tester clock, so the two trees must arrive together
+if { $mode == "shift" } {
+  set port_latencies [dict create]
+  dict for {clock pins} $sinks {
+    foreach pin $pins {
+      if { ![dict exists $latency_of $pin] } {
+        continue
+      }
+      dict lappend port_latencies [source_port $pin] [dict get $latency_of $pin]
+    }
+  }
+  if { ![dict exists $port_latencies core_clk] || ![dict exists $port_latencies fab_clk] } {
+    result 0 "$where: the sinks of the core_clk and fab_clk trees could not both be traced to their ports"
+  } else {
+    set core_mean [expr { [tcl::mathop::+ {*}[dict get $port_latencies core_clk]] / [llength [dict get $port_latencies core_clk]] }]
+    set fab_mean [expr { [tcl::mathop::+ {*}[dict get $port_latencies fab_clk]] / [llength [dict get $port_latencies fab_clk]] }]
+    set offset [expr { abs($fab_mean - $core_mean) }]
+    if { $name == "ss_100C_1v60" } {
+      result [expr { $offset <= $tree_offset_limit }] [format "tree offset %s: fab_clk tree mean %.3f ns against core_clk tree mean %.3f ns, %.3f ns apart (limit %.3f)" \
+                                                         $where $fab_mean $core_mean $offset $tree_offset_limit]
+    } else {
+      puts [format "INFO tree offset %s: fab_clk tree mean %.3f ns against core_clk tree mean %.3f ns, %.3f ns apart" \
+              $where $fab_mean $core_mean $offset]
+    }
+  }
+}
+
+# Worst slew at the register and macro clock pins
+set worst_sink_slew 0.0
+set worst_sink ""
+set sink_count 0
+dict for {clock pins} $sinks {
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    incr sink_count
+    if { $slew > $worst_sink_slew } {
+      set worst_sink_slew $slew
+      set worst_sink [get_full_name $pin]
+    }
+  }
+}
+puts [format "INFO clock-pin slew %s: worst %.3f ns of %d register and macro clock pins at %s" \
+        $where $worst_sink_slew $sink_count $worst_sink]
 
 # Slew at every pin of the clock tree, where the SDC limits the clock path
 set in [open $sdc]
