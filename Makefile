@@ -29,8 +29,8 @@ export REPORTS_DIR := $(BUILD)/reports
 export TMPDIR := /tmp
 
 .PHONY: all ci model approved macros synth floorplan scan utilization place_global place_detail \
-        stitch power-sources check-power-sources scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
-        check-floorplan picture picture-routed clean
+        stitch power-sources check-power-sources clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
+        check-floorplan picture picture-routed picture-clock clean
 
 all: views audit-final
 
@@ -115,6 +115,14 @@ picture-routed: views
 	klayout -zz -r $(ROOT)/runs/routed_image.py -rd gds=$(BUILD)/6_final.gds \
 	  -rd lyp=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd png=$(BUILD)/6_final.png
 
+# Picture of the clock tree by level, with the clock gates marked
+picture-clock: cts
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/5_cts.odb $(BUILD)/5_cts.def > $(BUILD)/write_cts_def.tcl
+	$(OPENROAD) $(BUILD)/write_cts_def.tcl
+	klayout -zz -r $(ROOT)/runs/clock_levels_image.py -rd layout_def=$(BUILD)/5_cts.def \
+	  -rd lefs="$(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef)" \
+	  -rd png=$(BUILD)/5_cts_clock.png
+
 # Clock tree, with timing repair at both corners once the constraints are read again
 cts: $(STAMPS)/cts.stamp
 $(STAMPS)/cts.stamp: $(STAMPS)/place_detail.stamp FORCE
@@ -173,9 +181,14 @@ audit-final: views
 	python3 $(ROOT)/scripts/approved_cells.py audit --approved $(BUILD)/approved/approved_cells.txt \
 	  $(foreach macro,$(SRAM_MACROS),--macro $(macro)) $(FINAL).v $(FINAL).odb
 
+# Clock network's share of power, from the flow's report on the sign-off run's workload activity
+clock-power: views
+	IN_ODB=$(FINAL).odb ACTIVITY=$(ROOT)/build/signoff/flagstaff_hf/activity/activity.tcl \
+	  openroad -no_init -no_splash -threads 2 -exit $(ROOT)/runs/clock/clock_power.tcl | tee $(BUILD)/reports/clock_power.log
+
 # The whole sign-off: every stage from the sources, the command, then the project checks
 # Every check runs even when an earlier one fails, and the target fails when any did.
-SIGNOFF_CHECKS := signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final \
+SIGNOFF_CHECKS := signoff-run clock-power clock-report utilization-final scan-sim-final xprop-final audit-final \
                   check-audit-fails check-scan-sim-fails check-xprop-fails
 signoff-run: views
 	cd $(ROOT) && signoff run signoff/flagstaff_hf.toml -j $(THREADS) --record

@@ -213,3 +213,70 @@ Second review
        tt passes at 146.44 ps and DRC is clean; the skew is 0.746 ns at ss
        against 200 ps (run ``release_1_1``), open in ``signoff/pending``
        after three attempts
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (gate copies at their register clusters, and an ECO
+stage that routes only what it changed) was read against the requirements,
+the plan and the records of run ``release_1_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Run ``release_1_1`` reached the taps at 2.70 to 2.94 ns at ss, and a
+       tap tree, a gate of 0.33 to 0.44 ns and a leaf net put any register
+       near 3.8 ns, so the 3.0 ns insertion limit of the clock report failed
+       whatever the skew
+     - medium
+     - Insertion budget of 4.0 ns at ss, derived from the measured top of
+       the tree in :doc:`clocking`; trunk and H-tree stages of 700 um; the
+       clock report's limit follows the plan
+     - The clock report on the extracted final layout of run
+       ``release_1_2``, with the top of the tree measured at the clock tree
+       stage
+     - open
+   * - R2
+     - No delay chain is shorter than its clkbuf_2 driver (about 0.30 ns at
+       ss), so gaps under 0.27 ns stay open; the 14 taps already spread
+       0.24 ns and gate copies load them unevenly
+     - high
+     - Taps loaded equally by input capacitance, copies grouped by estimated
+       load, every register behind the same number of stages, and a trim of
+       the cluster buffers that measures each step and takes back an
+       overshoot
+     - The clock tree stage's spread on the global-route estimate, and the
+       clock report on the extraction at ss, tt and ff
+     - open
+   * - R3
+     - An sdlclkp_4 reaches 0.23 ns of output slew at ss at about 42 fF, so
+       a 20-flop cluster misses the 150 ps clock-pin slew at tt or makes the
+       ECO split the net after balancing; 69 split buffers of about 0.2 ns
+       each would use the skew budget alone
+     - high
+     - Each copy drives an estimated 35 fF or less, an sdlclkp_2 up to
+       20 fF; the ECO upsizes a slow sdlclkp_2 copy before it splits a net,
+       and counts its split buffers
+     - The sign-off clocks check at tt, the clock report's clock-pin slew
+       at ss and ff, and the ECO's count of split buffers (zero expected)
+     - open
+   * - R4
+     - An ECO that takes its list of changed nets before the antenna loop
+       leaves the diodes that the loop adds to routed nets unconnected, and
+       a proof with one resized and one inserted buffer never reaches the
+       loop
+     - high
+     - The set of changed nets is rebuilt after every step that places or
+       connects cells, and the proof includes an antenna repair and compares
+       every other net's wires before and after
+     - The ECO proof record on the filled database of run ``release_1_1``,
+       and the routing, DRC and LVS checks of run ``release_1_2``
+     - open

@@ -180,34 +180,161 @@ foreach item $macro_pins {
 }
 puts "cts: [llength $macro_pins] SRAM clock buffers placed beside their pins"
 
-# Move each clock gate to the middle of its registers
-# The gate then drives a compact leaf tree, and the wire from the tap tree to the gate is the
-# longer one, which the tap tree buffers. Legalization follows once the tree is built.
-set gates_moved 0
+# Input capacitance at ss in fF of the clock pins that the tree drives
+set input_load {
+  sky130_fd_sc_hd__sdlclkp_4 3.99 sky130_fd_sc_hd__sdlclkp_2 3.44
+  sky130_fd_sc_hd__clkbuf_4 2.12 sky130_fd_sc_hd__clkbuf_8 3.94 sky130_fd_sc_hd__clkbuf_16 7.45
+}
+proc pin_load { iterm } {
+  set master [[[$iterm getInst] getMaster] getName]
+  if { [dict exists $::input_load $master] } {
+    return [dict get $::input_load $master]
+  }
+  return 1.75
+}
+
+# Cut a list of {x y item load} into groups whose estimated load stays under a limit in fF
+# The load is the pins and a Steiner wire of the group's half perimeter scaled by the pin count,
+# on the clock layers at about 0.19 fF/um. Each cut splits the longer side at the point that
+# leaves the two halves a whole number of groups each, so the groups come out nearly equal in
+# load.
+proc estimated_load { items } {
+  set count [llength $items]
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set half_perimeter [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu) }]
+  set pins [tcl::mathop::+ {*}[lmap item $items { lindex $item 3 }]]
+  return [expr { $pins + 0.19 * $half_perimeter * (1 + sqrt($count)) / 2 }]
+}
+
+proc compact_groups { items max_load } {
+  set count [llength $items]
+  set load [estimated_load $items]
+  if { $count <= 1 || $load <= $max_load } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set parts [expr { max(2, int(ceil($load / $max_load))) }]
+  set cut [expr { max(1, min($count - 1, round(double($count) * ($parts / 2) / $parts))) }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $items]
+  return [concat [compact_groups [lrange $sorted 0 [expr { $cut - 1 }]] $max_load] \
+            [compact_groups [lrange $sorted $cut end] $max_load]]
+}
+
+# Location, load and middle of a group of load pins
+proc group_items { pins } {
+  set items {}
+  foreach iterm $pins {
+    lappend items [list {*}[pin_center $iterm] $iterm [pin_load $iterm]]
+  }
+  return $items
+}
+
+proc group_middle { group } {
+  set xs [lmap item $group { lindex $item 0 }]
+  set ys [lmap item $group { lindex $item 1 }]
+  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+            [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+}
+
+proc place_at { inst x y } {
+  set master [$inst getMaster]
+  $inst setLocation [expr { round($x - [$master getWidth] / 2.0) }] [expr { round($y - [$master getHeight] / 2.0) }]
+  $inst setPlacementStatus PLACED
+}
+
+# Give each clock gate one copy per leaf cluster of its registers
+# A gate that drove hundreds of registers rooted a leaf tree of its own, 2.65 ns deep at ss in
+# run release_1_1, and the rest of the clock was padded to match. Each copy now stands in the
+# middle of about ten registers, takes the gate's clock, enable and test enable, and drives its
+# registers on one short net. An sdlclkp_4 keeps its output edge within 0.23 ns at ss up to about
+# 42 fF, which ten flops and their wire reach. The groups are cut at an estimated 35 fF, since at
+# 40 fF the slowest copy reached 0.236 ns on the global-route estimate.
+# A copy with half that load is an sdlclkp_2, whose delay then comes within 0.02 ns of a loaded
+# sdlclkp_4 and which the ECO can still upsize.
+set copy_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set small_copy_master [$db findMaster sky130_fd_sc_hd__sdlclkp_2]
+set copy_max_load 35.0
+set small_copy_load 20.0
+set gates 0
+set copies 0
+set copy_sizes [dict create]
 foreach inst [$block getInsts] {
   if { ![is_clock_gate $inst] } {
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
-  if { $output == "NULL" } {
+  if { $output == "NULL" || [llength [net_loads $output]] == 0 } {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [net_loads $output] {
-    lassign [inst_center [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
+  incr gates
+  set groups [compact_groups [group_items [net_loads $output]] $copy_max_load]
+  set index 0
+  foreach group $groups {
+    dict incr copy_sizes [llength $group]
+    set master [expr { [estimated_load $group] <= $small_copy_load ? $small_copy_master : $copy_master }]
+    if { $index == 0 } {
+      $inst swapMaster $master
+      place_at $inst {*}[group_middle $group]
+      incr index
+      continue
+    }
+    set copy [odb::dbInst_create $block $master "[$inst getName]_copy_$index"]
+    place_at $copy {*}[group_middle $group]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+    incr index
   }
-  if { [llength $xs] == 0 } {
-    continue
-  }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2 }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2 }]
-  $inst setLocation [expr { round($x) }] [expr { round($y) }]
-  incr gates_moved
 }
-puts "cts: $gates_moved clock gates moved to the middle of their registers"
+set sizes {}
+foreach size [lsort -integer [dict keys $copy_sizes]] {
+  lappend sizes "$size:[dict get $copy_sizes $size]"
+}
+puts "cts: $gates clock gates, $copies copies added, registers per copy (count:copies) [join $sizes { }]"
+
+# Give the ungated registers of each clock a clock buffer per leaf cluster
+# They then pass one stage below the tap tree like the gated registers, and need no delay chain
+# of a gate's length. A clkbuf_4 with ten flops comes within about 0.07 ns of a gate copy at ss.
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_count 0
+foreach clock [list $trunk_clock $local_clock] {
+  set registers {}
+  foreach iterm [net_loads $root_net($clock)] {
+    set inst [$iterm getInst]
+    if { ![is_clock_gate $inst] && ![is_buffer $inst] && ![is_macro $inst] } {
+      lappend registers $iterm
+    }
+  }
+  foreach group [compact_groups [group_items $registers] $copy_max_load] {
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$leaf_count]
+    place_at $buffer {*}[group_middle $group]
+    set net [odb::dbNet_create $block clock_leaf_net_$leaf_count]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net($clock)
+    incr leaf_count
+  }
+  puts "cts: $clock has [llength $registers] ungated registers behind $leaf_count leaf buffers so far"
+}
 
 # Place a tree inverter at a point, driven by a net, and return its output net
 # Inverters are used because at the slow corner a clkinv_16 stage over 400 um takes about
@@ -236,11 +363,16 @@ foreach iterm $top_sinks {
 }
 
 # Longest wire that one tree inverter drives
-set stage_length [expr { 400 * $dbu }]
+# A clkinv_16 has 38 fF of input, so at ss most of a stage's delay is the inverter itself. In run
+# release_1_1 stages of 400 um took 0.24 ns each and the top of the tree 2.7 to 2.9 ns, and
+# stages of 700 um take the trunk and every H-tree level in one stage.
+set stage_length [expr { 700 * $dbu }]
 
 # Size the H-tree from the spread of its own sinks
 # The taps feed the clock gates and the ungated registers, and the gated registers lie around
-# them. Leaf regions of about 700 by 500 um keep each tap's own tree to two or three levels.
+# them. Leaf regions of about 700 by 500 um give 16 taps, each of which keeps sinks, so the
+# H-tree's branches stay equally loaded. Regions of 350 by 250 um gave 64 taps, of which 12 served
+# nothing and were removed, and spread the taps over 0.26 ns.
 set center_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
 set center_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
 set xs {}
@@ -331,31 +463,61 @@ foreach step $plan {
   set nodes $children
 }
 
-# Move each top sink to its nearest tap
-set tap_loads [lrepeat [llength $nodes] 0]
+# Spread the top sinks over the taps with equal loads
+# Each tap's own tree then has the same depth. Sinks are taken in order of how much farther their
+# second-nearest tap lies, and each goes to the nearest tap that has room, within a reach beyond
+# its nearest.
+set reach [expr { 400 * $dbu }]
+set total_load 0.0
+set keyed {}
 foreach iterm $top_sinks {
+  set load [pin_load $iterm]
+  set total_load [expr { $total_load + $load }]
   lassign [inst_center [$iterm getInst]] x y
-  set best 0
-  set best_distance -1
+  set distances {}
   set index 0
   foreach node $nodes {
-    set distance [expr { abs($x - [lindex $node 0]) + abs($y - [lindex $node 1]) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best $index
-      set best_distance $distance
-    }
+    lappend distances [list $index [expr { abs($x - [lindex $node 0]) + abs($y - [lindex $node 1]) }]]
     incr index
   }
-  $iterm connect [lindex $nodes $best 2]
-  lset tap_loads $best [expr { [lindex $tap_loads $best] + 1 }]
+  set distances [lsort -real -index 1 $distances]
+  set regret [expr { [lindex $distances 1 1] - [lindex $distances 0 1] }]
+  lappend keyed [list $regret $load $iterm $distances]
 }
+set capacity [expr { 1.1 * $total_load / [llength $nodes] }]
+set tap_loads [lrepeat [llength $nodes] 0.0]
+set tap_counts [lrepeat [llength $nodes] 0]
+set spilled 0
+foreach item [lsort -real -decreasing -index 0 $keyed] {
+  lassign $item regret load iterm distances
+  set nearest [lindex $distances 0]
+  set best [lindex $nearest 0]
+  foreach candidate $distances {
+    lassign $candidate index distance
+    if { $distance > [lindex $nearest 1] + $reach } {
+      break
+    }
+    if { [lindex $tap_loads $index] + $load <= $capacity } {
+      set best $index
+      break
+    }
+  }
+  if { $best != [lindex $nearest 0] } {
+    incr spilled
+  }
+  $iterm connect [lindex $nodes $best 2]
+  lset tap_loads $best [expr { [lindex $tap_loads $best] + $load }]
+  lset tap_counts $best [expr { [lindex $tap_counts $best] + 1 }]
+}
+puts [format "cts: %d top sinks of %.0f fF over %d taps of at most %.0f fF, %d moved past their nearest tap" \
+        [llength $top_sinks] $total_load [llength $nodes] $capacity $spilled]
 
 # Remove taps that serve nothing, with the inverters that lead only to them
 set tap_nets {}
 set index 0
 foreach node $nodes {
   set net [lindex $node 2]
-  if { [lindex $tap_loads $index] > 0 } {
+  if { [lindex $tap_counts $index] > 0 } {
     lappend tap_nets $net
     incr index
     continue
@@ -372,25 +534,46 @@ foreach node $nodes {
   puts "cts: no sink near tap $index, removed [join $removed {, }]"
   incr index
 }
-puts "cts: [llength $tap_nets] taps, [join $tap_loads { }] top sinks each"
+puts "cts: [llength $tap_nets] taps, [join $tap_counts { }] top sinks each, [join [lmap load $tap_loads { format %.0f $load }] { }] fF"
 
-# Build the leaf trees under the taps, the clock gates and the fab_clk port
-# Every net is listed, because the tree builder leaves a gated net alone unless it is named.
-set leaf_roots $tap_nets
-foreach net $tap_nets {
-  set leaf_roots [concat $leaf_roots [lrange [network_nets $net] 1 end]]
-}
-set leaf_roots [concat $leaf_roots [network_nets $root_net($local_clock)]]
-set names {}
-foreach net $leaf_roots {
-  if { ![string match sram_clock_* [$net getName]] } {
-    lappend names [$net getName]
+# Build two levels of clock buffers below each tap and below the fab_clk port
+# Every register then sees the same stages: trunk, H-tree, a region buffer, a cluster buffer, one
+# gate copy or leaf buffer, and its leaf net. The cluster buffers take groups of gate copies of
+# about 100 fF, the region buffers groups of cluster buffers of about 150 fF, both clkbuf_16, so
+# the edges stay near 0.2 ns at ss. In the first trials of the gate copies the tool's own tree
+# under each tap had two to four levels and spread the taps' sinks over 0.7 to 1.7 ns.
+set level_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set level_count 0
+proc build_level { net pins max_load prefix } {
+  global block level_master level_count
+  foreach iterm $pins {
+    $iterm disconnect
   }
+  set inputs {}
+  foreach group [compact_groups [group_items $pins] $max_load] {
+    set buffer [odb::dbInst_create $block $level_master ${prefix}_$level_count]
+    place_at $buffer {*}[group_middle $group]
+    set output [odb::dbNet_create $block ${prefix}_net_$level_count]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach item $group {
+      [lindex $item 2] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    lappend inputs [$buffer findITerm A]
+    incr level_count
+  }
+  return $inputs
 }
-puts "cts: building leaf trees on [llength $names] nets"
-clock_tree_synthesis -clk_nets [join $names " "] -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr none \
-  -dont_use_dummy_load
+set cluster_buffers 0
+set region_buffers 0
+foreach net [concat $tap_nets [list $root_net($local_clock)]] {
+  set clusters [build_level $net [net_loads $net] 100.0 clock_cluster_buffer]
+  set regions [build_level $net $clusters 150.0 clock_region_buffer]
+  incr cluster_buffers [llength $clusters]
+  incr region_buffers [llength $regions]
+}
+puts "cts: $region_buffers region buffers and $cluster_buffers cluster buffers below the taps and the fab_clk port"
 
 # Report the leaf nets whose registers spread widest
 set wide 0
@@ -715,41 +898,60 @@ proc balance_net { net } {
 # 80% of a gap, since a chain that ends late cannot be undone. fab_clk is padded too, because
 # in shift mode both ports carry the tester clock and the port budgets count from the mean
 # arrival over both trees. Its target is the mean rather than the latest, since the two clocks
-# are asynchronous in the functional mode and only the shift mode relates them.
+# are asynchronous in the functional mode and only the shift mode relates them. Passes that aimed
+# at the latest arrival after the first eight added 628 chains in a trial and left the spread as
+# it was (0.34 to 0.36 ns), so the target stays.
 record_arrivals "before balancing"
 set tolerance 0.1
 lassign [arrival_spread $trunk_clock] earliest core_target mean
 puts [format "cts: before balancing, %s sinks arrive from %.3f to %.3f ns at the slow corner" $trunk_clock $earliest $core_target]
 set roots [concat $tap_nets [list $root_net($local_clock)]]
-set pass 0
-foreach passes {8 3} {
-  for { set step 1 } { $step <= $passes } { incr step } {
-    incr pass
-    set latest [dict create]
-    set chains 0
-    foreach net $roots {
-      foreach iterm [net_loads $net] {
-        latest_below $iterm
-      }
-    }
-    set fab_target [lindex [arrival_spread $trunk_clock] 2]
-    foreach net $roots {
-      set target [expr { $net == $root_net($local_clock) ? $fab_target : $core_target }]
-      balance_net $net
-    }
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-    lassign [arrival_spread $trunk_clock] earliest latest_arrival mean
-    lassign [arrival_spread $local_clock] fab_earliest fab_latest fab_mean
-    puts [format "cts: balancing pass %d to %.3f ns, %d delay chains, %s from %.3f to %.3f ns (mean %.3f), %s from %.3f to %.3f ns" \
-            $pass $core_target $chains $trunk_clock $earliest $latest_arrival $mean $local_clock $fab_earliest $fab_latest]
-    if { $chains == 0 } {
-      break
+for { set pass 1 } { $pass <= 8 } { incr pass } {
+  set latest [dict create]
+  set chains 0
+  foreach net $roots {
+    foreach iterm [net_loads $net] {
+      latest_below $iterm
     }
   }
+  set fab_target [lindex [arrival_spread $trunk_clock] 2]
+  foreach net $roots {
+    set target [expr { $net == $root_net($local_clock) ? $fab_target : $core_target }]
+    balance_net $net
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  lassign [arrival_spread $trunk_clock] earliest latest_arrival mean
+  lassign [arrival_spread $local_clock] fab_earliest fab_latest fab_mean
+  puts [format "cts: balancing pass %d to %.3f ns, %d delay chains, %s from %.3f to %.3f ns (mean %.3f), %s from %.3f to %.3f ns" \
+          $pass $core_target $chains $trunk_clock $earliest $latest_arrival $mean $local_clock $fab_earliest $fab_latest]
+  if { $chains == 0 } {
+    break
+  }
+}
 
-  # Aim the last passes at the latest sink, which chains may have moved past the first target
-  set core_target $latest_arrival
+# List the earliest and latest sinks with the stage that drives them
+# The residual spread sits below the chains' 0.3 ns step, and these lines show where.
+set sinks {}
+foreach iterm [network_sinks [network_nets $root_net($trunk_clock)]] {
+  lappend sinks [list [sink_arrival $iterm] $iterm]
+}
+set sinks [lsort -real -index 0 $sinks]
+foreach item [concat [lrange $sinks 0 4] [lrange $sinks end-4 end]] {
+  lassign $item value iterm
+  set stage [[net_driver [$iterm getNet]] getInst]
+  set input [$stage findITerm A]
+  if { $input == "NULL" } {
+    set input [$stage findITerm CLK]
+  }
+  set feed "none"
+  if { $input != "NULL" && [$input getNet] != "NULL" && [net_driver [$input getNet]] != "NULL" } {
+    set feed_inst [[net_driver [$input getNet]] getInst]
+    set feed "[$feed_inst getName] ([[$feed_inst getMaster] getName])"
+  }
+  puts [format "cts:   %.3f ns at %s/%s, behind %s (%s, %d loads), fed by %s" $value [[$iterm getInst] getName] \
+          [[$iterm getMTerm] getName] [$stage getName] [[$stage getMaster] getName] \
+          [llength [net_loads [$iterm getNet]]] $feed]
 }
 
 record_arrivals "after balancing"
