@@ -3,14 +3,16 @@ Clocking
 
 ``core_clk`` enters on the west edge at the center of the band and clocks
 everything but the AHB slave. An unloaded trunk of inverters carries it to
-the center of the die, and a symmetric H-tree spreads it from there to taps
-over the region of its sinks. Every SRAM clock pin has a buffer beside its
-macro, and every clock gate stands in the middle of its registers. Below each
-tap the tree builder makes an ordinary leaf tree, and every clock gate drives
-a leaf tree of its own. Delay chains below the taps then bring every register
-and SRAM clock pin to the same arrival, so that the west and east port
-registers see the same clock. ``fab_clk`` gets a local tree beside its north
-pin, padded to the mean ``core_clk`` arrival.
+the center of the die, and a symmetric H-tree spreads it from there to 16
+taps over the region of its sinks. Below every tap, two levels of clock
+buffers reach the clock gates. Every clock gate has one copy for each
+cluster of its registers, standing in the middle of that cluster, so every
+register sees the same trunk, H-tree, two tap-tree buffers, one gate and one
+short leaf net. Ungated registers get a clock buffer per cluster in place of
+the gate, and every SRAM clock pin a buffer beside its macro. Delay chains
+then bring the early branches to the latest arrival. ``fab_clk`` gets the
+same two buffer levels beside its north pin, with gate copies of its own,
+and is padded to the mean ``core_clk`` arrival.
 
 ``flow/cts.tcl`` builds all of it on the placed database. It finds the clock
 ports from the constraints and the sinks by following each clock net through
@@ -24,131 +26,202 @@ core_clk tree
 
    * - Part
      - Cells
-     - Built by
+     - Placed
    * - Trunk, west pin to die center
-     - clkinv_16, one stage every 400 um or less
-     - ``flow/cts.tcl``, placed at fixed points
+     - clkinv_16, one stage every 700 um or less
+     - At fixed points along the band's center line
    * - H-tree, die center to the taps
-     - clkinv_16, one level for each halving. Columns and rows follow the
-       spread of the top sinks, 4 by 4 (16 taps) in the release floorplan.
-       Taps near no sink are removed
-     - ``flow/cts.tcl``, placed at fixed points
+     - clkinv_16, one stage a level. Columns and rows follow the spread of
+       the top sinks, 4 by 4 (16 taps) in the release floorplan
+     - At fixed points, each level halving the longer side
+   * - Region buffers
+     - clkbuf_16, each driving cluster buffers of an estimated 150 fF
+     - In the middle of their cluster buffers
+   * - Cluster buffers
+     - clkbuf_16, each driving gate copies, leaf buffers and SRAM clock
+       buffers of an estimated 100 fF
+     - In the middle of their loads
+   * - Gate copies
+     - sdlclkp_4 for an estimated 20 to 35 fF of registers, sdlclkp_2
+       below 20 fF
+     - In the middle of their registers
+   * - Leaf buffers of ungated registers
+     - clkbuf_4, groups of an estimated 35 fF
+     - In the middle of their registers
    * - SRAM clock pins
-     - One clkbuf_8 beside each ``clk0`` pin, its input among the top sinks
-     - ``flow/cts.tcl``
-   * - Leaf trees under each tap and each clock gate
-     - clkbuf_4, clkbuf_8, clkbuf_16, clusters of up to 20 sinks within
-       60 um
-     - ``clock_tree_synthesis -clk_nets``, every tap and gated net listed
+     - One clkbuf_8 beside each ``clk0`` pin
+     - Just outside the macro edge nearest the pin
    * - Balancing
      - Chains of clkdlybuf4s50_2, clkdlybuf4s25_2 and clkbuf_2, each ending
        in a clkbuf_2 or clkbuf_4 that drives its pins
-     - ``flow/cts.tcl``, below the taps only
+     - Below the taps only
 
 No cell of the tree has drive 1. A clkbuf_1 that a repair step inserts
 elsewhere keeps a free site on each side in every legalization, as conb_1
 does, because beside some cells (o21ai_0, and3_1, and2_0) it breaks the
 npc.2 rule in the GDS.
 
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion budget at the slow corner is 4.0 ns. It follows from the top
+of the tree, which no balancing can shorten. Run ``release_1_1`` reached the
+taps 2.70 to 2.94 ns after the clock pin at ss (1.58 ns of trunk over
+1,403 um and 1.12 to 1.36 ns of H-tree, 5% late derate included). A register
+then needs one tap tree, one gate and one leaf net on top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, at ss with derate
+     - Delay
+   * - Clock pin to the taps, run ``release_1_1``
+     - 2.70 to 2.94 ns
+   * - Tap tree, two clkbuf_16 levels of 100 to 150 fF
+     - about 0.6 ns
+   * - Gate copy, sdlclkp_4 at 20 to 35 fF
+     - 0.36 to 0.42 ns
+   * - Leaf net of about ten flops
+     - under 0.05 ns
+   * - Total
+     - 3.7 to 4.0 ns
+
+The first estimate of about 3 ns left out the tap tree and the gate. Longer
+trunk and H-tree stages shorten the top where they can, since most of a
+stage's delay is the clkinv_16 itself (38 fF of input) and not its wire:
+stages of 700 um in place of 400 um take the trunk in four inverters in
+place of six and each H-tree level in one.
+
 Trunk and H-tree
 ~~~~~~~~~~~~~~~~
 
-The tree uses inverters, because at the slow corner a clkinv_16 stage over
-400 um of met3 takes about 0.2 ns against 0.37 ns for a clkbuf_16 stage. The
-trunk has no load on the way, so the west and east ends of the band see the
-same delay, and it gets one more stage where needed, so that the inverter
-count from the pin to every tap is even.
+The tree uses inverters, because at the slow corner a clkinv_16 stage is
+about half as slow as a clkbuf_16 stage over the same wire. The trunk has no
+load on the way, so the west and east ends of the band see the same delay,
+and it gets one more stage where needed, so that the inverter count from the
+pin to every tap is even.
 
-The top sinks are the loads of the ``core_clk`` port before the tree is
-built: the clock gates, the ungated registers and the inputs of the SRAM
-clock buffers. The stage sizes the H-tree from their spread, taken
+The top sinks are the clock inputs of the gate copies, the leaf buffers and
+the SRAM clock buffers. The stage sizes the H-tree from their spread, taken
 symmetric about the die center, with 1% of the sinks trimmed at each end in
-each direction. The
-number of columns is the power of two nearest, on a log scale, to the width
-of that region over 700 um, and the number of rows the same for its height
-over 500 um. Leaf regions of about 700 by 500 um keep each tap's own tree to
-two or three levels. The SRAM clock buffers stand at the outer macro edges
-and widen the region, so the release floorplan gets 4 columns and 4 rows.
+each direction. The number of columns is the power of two nearest, on a log
+scale, to the width of that region over 700 um, and the number of rows the
+same for its height over 500 um. The release floorplan gets 4 columns and 4
+rows. Smaller regions (64 taps) left 12 taps with nothing to serve, and the
+H-tree forks that lost a branch made their other branch 0.26 ns early.
 
 Each H-tree level halves the direction with more taps left, and every branch
-of a level has the same length and the same number of inverters. Each top
-sink then moves to its nearest tap, and a tap that serves nothing is removed
-with the inverters that lead only to it.
+of a level has the same length and the same number of inverters.
 
-SRAM clocks and clock gates
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Taps and tap trees
+~~~~~~~~~~~~~~~~~~
+
+The top sinks are spread over the taps with equal loads, counted as the
+sinks' input capacitance at ss. A sink is taken in order of how much farther
+its second-nearest tap is, and goes to the nearest tap that has room, within
+400 um of its nearest one. The density of the design limits this: the
+engines' taps stay two to three times as loaded as the average, and the
+taps over the SRAM rows serve a few sinks each.
+
+Below each tap, and below the ``fab_clk`` port, the stage builds two levels
+of clkbuf_16 itself. The cluster buffers take groups of top sinks of an
+estimated 100 fF, and the region buffers groups of cluster buffers of an
+estimated 150 fF, so every edge stays near 0.2 ns at ss. Every group gets a
+buffer, even a tap with one group, so that every register sees the same
+number of stages. The tree builder's own trees under each tap had two to
+four levels and spread the sinks over 0.7 to 1.7 ns below the taps.
+
+A group's load is estimated from its pins and a Steiner wire of the group's
+half perimeter, scaled by the square root of the pin count, at 0.19 fF/um,
+the platform's clock layer. Groups are cut recursively across their longer
+side at the point that leaves each half a whole number of groups, so the
+groups come out nearly equal in load.
+
+Gate copies
+~~~~~~~~~~~
+
+A gate that drives hundreds of registers would root a leaf tree of its own:
+in run ``release_1_1`` those trees were up to 2.65 ns deep at ss, and every
+other branch was padded to match. Each gate is now copied once for every
+cluster of its registers, the clusters being cut like the tap-tree groups
+at an estimated 35 fF. An sdlclkp_4 keeps its output edge within 0.23 ns at
+ss up to about 42 fF, and the 35 fF cut leaves room for the estimate, which
+read up to 0.236 ns on the global route with a 40 fF cut. A copy under
+20 fF is an sdlclkp_2, whose delay at that load comes within about 0.02 ns of
+a loaded sdlclkp_4, and which the ECO can still upsize.
+
+Every copy takes the original gate's clock, enable and test enable, so the
+enable and ``scan_en`` fan out to all copies of a gate. The copies are made
+in the netlist by the tree stage, not in the RTL, so that the frozen RTL,
+its synthesis and the scan stitching stay as they are. The sign-off
+command's equivalence and RTL checks take cloned clock gates as enables.
+The enable nets are buffered by the global route stage's design repair.
+
+On the placed database of run ``release_1_1`` the 449 gates got 3,092 copies
+with 35 fF cuts (trial runs of the tree stage). Registers of one gate lie
+spread over the engines and the configuration registers, so most copies
+drive two to five registers.
+
+The ungated registers of each clock get a clkbuf_4 for each cluster in the
+same way, so they pass one stage below the tap tree like the gated ones.
+
+SRAM clocks
+~~~~~~~~~~~
 
 The SRAM clock pins are taken off the clock before the tree is built. Each
 gets a clkbuf_8 just outside the macro edge nearest the pin, and the
-buffer's input joins the top sinks, so that a tap tree reaches it as it
-reaches a clock gate. The balancing then treats the macro pin as one more
+buffer's input joins the top sinks, so that a cluster buffer reaches it as
+it reaches a gate copy. The balancing then treats the macro pin as one more
 sink, so the macro clock arrives with the flops that feed it and capture its
-read data. The buffers used to hang on the nearest ungated leaf net, and
-few ungated registers sit near the west banks and the far edges, so in run
-``routed_1`` those feeds ran from 45 to 1,012 um.
-
-Before the leaf trees are built, every clock gate is moved to the middle of
-the registers it drives. The gate then drives a compact leaf tree, and the
-longer wire, from the tap to the gate, falls to the tap's tree, which buffers
-it. The gates are legalized with the rest of the tree.
-
-Leaf trees
-~~~~~~~~~~
-
-The tree builder makes a leaf tree under every tap, every gated net and the
-``fab_clk`` port, from clusters of at most 20 sinks within 60 um. It leaves a
-net behind a clock gate alone unless the net is named, so the stage lists
-every tap net and every gated net. The SRAM clock nets are left out, because
-each has its one buffer already. Dummy loads are not used, so every clock
-cell drives a sink.
+read data.
 
 Balancing
 ~~~~~~~~~
 
-Registers behind a clock gate arrive later than the ungated ones, by the
-gate and one more leaf tree. The specification (Clocks and resets) puts no
-register behind more than one gate. The stage measures the late arrival at
-every sink and delays the early branches until they meet the latest one. A
-branch is delayed where it leaves its parent net, as high in the tree as it
-can, so one chain serves a whole subtree. Each pass inserts 80% of the gap,
-because a chain that ends late cannot be undone, and the next pass measures
-what the chains gave. The first eight passes aim at the latest arrival before
-balancing and the last three at the latest arrival after them. Nothing is
-inserted in the trunk or the H-tree, which stay symmetric. The chain delays
-in the script are the means measured on a balanced trial tree.
+The stage measures the late arrival at every sink and delays the early
+branches until they meet the latest one. A branch is delayed where it leaves
+its parent net, as high in the tree as it can, so one chain serves a whole
+subtree. Each pass inserts 80% of the gap, because a chain that ends late
+cannot be undone, and the next pass measures what the chains gave. Eight
+passes aim at the latest arrival before balancing. Three more passes aimed
+at the latest arrival after them added 628 chains in a trial and left the
+spread where it was. Nothing is inserted in the trunk or the H-tree, which
+stay symmetric. The chain delays in the script are the means measured on a
+balanced trial tree.
 
 A chain is never shorter than its driver, a clkbuf_2 of about 0.30 ns at the
-slow corner. A smaller gap is left to the nets below, behind the clock gate
-or buffer, and stays open at a register, so gaps below about 0.27 ns remain.
-Resizing the leaf drivers to close the last gaps was tried on a trial tree
-and made the spread worse, from 0.38 to 0.72 ns, because one size step moved
-a loaded leaf by more than the gap it was meant to close, so the stage does
-not do it.
+slow corner, so gaps below about 0.27 ns remain. Two finer trims were tried
+on trial trees and left out. Resizing the tap-tree buffers by one step each
+pass made the spread worse (0.34 to 0.62 ns), because a step moved a loaded
+buffer by more than its gap and behind a clkbuf_2 the copies' own edges
+slowed. Stepping only where no overshoot followed moved the mean but not the
+earliest sinks (0.357 to 0.410 ns), which sit behind copies that drive one
+or two registers, below a cluster buffer whose other copies are late.
+Giving such light copies cluster buffers of their own, one set for every
+40 ps class of estimated copy delay and sized by the class, made 800 cluster
+buffers in place of 504, loaded the taps more, and left the spread after
+four passes at 0.39 ns against 0.34 ns, so it was not taken either. After
+the passes the stage lists the five earliest and five latest sinks with the
+stage that drives them and its load.
 
 The arrivals are measured on a global route of the legalized tree, which is
-routed again before every pass. A tree balanced on the placement estimate
-spread over 0.8 ns on the extracted layout, against 0.3 ns in the stage.
-
-The global route estimate reads the delay chains slow, because it puts a
-routing cell's length of wire between chain cells that abut. On run
-``routed_2`` the extracted sinks came early by about a tenth of the chains in
-front of them (the ungated sinks, behind 4.5 ns of chains, by 0.47 ns, and
-the sinks behind two gates, with almost no chain, by 0.09 ns). The balancing
-therefore counts every delay chain at 90% of its estimated delay
-(``chain_speedup`` of 0.10 in the script).
+routed again before every pass. The global route estimate reads the delay
+chains slow, because it puts a routing cell's length of wire between chain
+cells that abut, so the balancing counts every delay chain at 90% of its
+estimated delay (``chain_speedup`` of 0.10 in the script), from the
+extracted layouts of runs ``routed_2`` and ``release_1_1``.
 
 ``fab_clk`` is padded to the mean ``core_clk`` arrival. In shift mode both
 clock ports carry the tester clock, and the port budgets count from the mean
 arrival over both trees, so an unpadded AHB slave would sit far from the
 mean. In the functional mode the clocks are asynchronous, so the mean rather
-than the latest arrival serves, and the AHB registers are not delayed past
-the rest.
+than the latest arrival serves.
 
 Before and after balancing, the stage prints the earliest and the latest
 sink of each kind (ungated, one gate, SRAM and ``fab_clk``) at the slow
-corner, each split into trunk, H-tree, gate and leaf delay. After balancing
-it also prints the worst clock-pin slew at the slow corner. You can read
-from these lines which part of the tree makes a sink late.
+corner, each split into trunk, H-tree, gate and leaf delay, where the leaf
+part holds the two tap-tree levels and the leaf net. After balancing it also
+prints the worst clock-pin slew at the slow corner.
 
 Repair
 ~~~~~~
@@ -157,25 +230,19 @@ After balancing, the stage reads the constraints again with
 ``::clock_tree_built`` set, so that the port delays count from a register
 near the mean arrival, and sets the shift-mode offset of the AHB inputs
 (:doc:`constraints`). It then repairs setup, and hold with a 0.1 ns margin,
-at both corners. The repair runs on the global route estimate that the
-balancing measured. The placement estimate reads the tree differently, and
-on it run ``routed_1`` inserted 2,384 hold buffers against arrivals that the
-layout never had.
+at both corners, on the global route estimate that the balancing measured.
+The resizer's design repair stops there on an inconsistent estimate
+(``EST-0104``), so the enable nets of the gate copies are buffered by the
+global route stage's design repair, with its slew and capacitance margins.
 
 The ECO stage measures every register clock pin on the extracted layout.
-Where a pin's slew is over 0.23 ns at the slow corner, the loads of its clock
-net are split into groups within 80 by 80 um, and each group gets a buffer of
-its own at its center: a clkbuf_8 for up to 14 loads and a clkbuf_16 above.
-The group nearest the driver gets one too, so that the sinks of the net keep
-the same arrival among themselves. A net that a split buffer already drives
-and that is still slow in a later round gets a clkbuf_16 in its place. The
-limit is 150 ps at the typical corner, and on run ``routed_2`` the slow corner
-read a clock edge 1.58 times slower, so 0.23 ns keeps a small margin. In the first
-pass of run ``release_1_1`` the ratio was 1.71 at the slowest pin (0.264 ns at ss, 154 ps
-at tt), behind a clkbuf_4, the smallest split buffer then. A slow clock pin
-also keeps the ECO from passing the routed database unchanged. The ECO
-extracts the database again after each round of repair and rerouting, and
-runs at most two rounds.
+Where a pin's slew is over 0.23 ns at the slow corner, it upsizes the
+sdlclkp_2 copy that drives the pin to an sdlclkp_4. Where the driver is
+already an sdlclkp_4, or no gate, the loads of the net are split into groups
+within 80 by 80 um, each behind a clkbuf_8 (up to 14 loads) or a clkbuf_16,
+and the stage counts these split buffers. The limit is 150 ps at the typical
+corner, and the slow corner reads a clock edge 1.58 to 1.71 times slower, so
+0.23 ns keeps a small margin.
 
 Results
 ~~~~~~~
@@ -249,7 +316,15 @@ It prints one line for each item and exits with 1 if any fails:
      - 200 ps
    * - ``insertion``
      - Every mode and clock at the slow corner (INFO at the other corners)
-     - 3.0 ns
+     - 4.0 ns
+   * - ``tree offset``
+     - Shift mode at the slow corner (INFO at the other corners): the mean
+       arrival of the registers reached from the ``fab_clk`` port against
+       that of the registers reached from ``core_clk``
+     - 200 ps
+   * - ``clock-pin slew``
+     - Every mode and corner, the worst register or SRAM clock pin (INFO)
+     - none; the sign-off command judges 150 ps at tt
    * - ``clock slew``
      - Every pin of the clock nets, where the SDC sets a clock-path maximum
        transition (INFO otherwise, with the worst pin)
