@@ -30,7 +30,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci model approved macros synth floorplan scan utilization place_global place_detail \
         stitch power-sources check-power-sources clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
-        check-floorplan picture picture-routed picture-clock clean
+        check-floorplan picture picture-routed picture-clock eco-proof clean
 
 all: views audit-final
 
@@ -155,6 +155,11 @@ $(STAMPS)/eco.stamp: $(STAMPS)/fill.stamp FORCE
 	@IN_ODB=$(BUILD)/6_3_fill.odb OUT_ODB=$(BUILD)/6_4_eco.odb $(STAGE) $@ $(BUILD)/6_4_eco.odb \
 	  $(ROOT)/flow/eco.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $< \
 	  -- $(OPENROAD) $(ROOT)/flow/eco.tcl
+
+# Proof that the ECO routes only what it changed: a scripted change on the filled database
+eco-proof: $(STAMPS)/fill.stamp
+	IN_ODB=$(BUILD)/6_3_fill.odb OUT_ODB=$(BUILD)/6_4_eco_proof.odb ECO_CHANGE=$(ROOT)/runs/eco/proof.tcl \
+	  $(OPENROAD) $(ROOT)/flow/eco.tcl
 
 # Hand-off views: database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 views: $(STAMPS)/views.stamp

@@ -79,16 +79,6 @@ proc split_clock_net { net max_span prefix { min_groups 2 } } {
 }
 set ::split_count 0
 
-# The split buffer that drives a net, or NULL when another cell drives it
-proc split_buffer_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" && [string match "eco_clock_split_*" [[$iterm getInst] getName]] } {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
 # Cut a sorted list of {x y item} into runs no longer than a limit along one coordinate
 proc group_by_coordinate { items index limit } {
   set groups {}
@@ -180,71 +170,320 @@ proc violations {} {
     [sta::max_capacitance_violation_count]]
 }
 
-# Route, taking the wires off any net whose pin lost its access point
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch, when a new
-# neighbour blocks its access. The net is then routed again from its guide.
-proc route_changes { drc_report } {
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    set log $::env(REPORTS_DIR)/6_4_droute_${::eco_round}_$attempt.log
+# Master, place and pin connections of an instance
+proc instance_state { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr { $net == "NULL" ? "" : [$net getName] }]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [instance_state $inst]
+  }
+  return $snapshot
+}
+
+# Signal nets on every instance that is new, removed, resized or moved since a snapshot, and on
+# every pin that was connected elsewhere
+# A reconnected pin changes its old and its new net only, so the register behind a split clock
+# net keeps the wires of its data pins.
+proc changed_nets { snapshot } {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set state [instance_state $inst]
+    if { ![dict exists $snapshot $name] } {
+      foreach net_name [lindex $state 4] {
+        dict set names $net_name 1
+      }
+      continue
+    }
+    set old [dict get $snapshot $name]
+    if { $old == $state } {
+      continue
+    }
+    set moved [expr { [lrange $old 0 3] != [lrange $state 0 3] }]
+    foreach old_net [lindex $old 4] new_net [lindex $state 4] {
+      if { $moved || $old_net != $new_net } {
+        dict set names $old_net 1
+        dict set names $new_net 1
+      }
+    }
+  }
+  dict for {name state} $snapshot {
+    if { ![dict exists $present $name] } {
+      foreach net_name [lindex $state 4] {
+        dict set names $net_name 1
+      }
+    }
+  }
+  set nets [dict create]
+  foreach name [dict keys $names] {
+    if { $name == "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+      continue
+    }
+    dict set nets $name $net
+  }
+  return $nets
+}
+
+# Encoded wire of every signal net
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set data {}
+    for { set i 0 } { $i < [$wire count] } { incr i } {
+      lappend data [$wire getData $i]
+    }
+    dict set signatures [$net getName] $data
+  }
+  return $signatures
+}
+
+# Legalize the new and resized cells only
+# Tie cells stay free, so that they can keep their padding beside a resized neighbour.
+proc legalize_changes { snapshot } {
+  global tie_cell padded_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] == $master
+         && $master != $tie_cell && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters $padded_cells -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { [catch { check_placement -verbose } message] } {
+    fail "check_placement: $message"
+  }
+}
+
+# Route the changed nets and hold every other wire where the router can
+# Run no pin_access here. Followed by global_route -end_incremental, it left no signal net with a
+# wire in run eco_incremental, and the router then routed the whole design. While the database
+# holds wires, detailed_route routes only the nets that have none in its first three iterations,
+# and its later iterations may move other wires to clear what is left, so those nets are listed.
+# For new guides, open the global route with -start_incremental before the change.
+proc route_changes { nets step { guides 1 } } {
+  set block [ord::get_db_block]
+  set start [clock seconds]
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    dict set ::rerouted_nets $name 1
+  }
+  puts "eco: $step, [dict size $nets] changed nets to reroute"
+  set kept [wire_signatures]
+
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  if { $guides } {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_4_congestion_$step.rpt
+
+    # List any other net that lost its wire there, since the router will route it again
+    foreach name [dict keys $kept] {
+      if { [[$block findNet $name] getWire] == "NULL" } {
+        dict unset kept $name
+        dict set ::moved_nets $name 1
+        puts "eco: $step, global_route -end_incremental took the wires off $name"
+      }
+    }
+  }
+
+  # Route, and reroute from its guide any net whose pin lost its access point
+  # A new neighbour can block the access of a pin on a net that the change did not touch
+  # (DRT-1231). That net then joins the changed ones.
+  set drc_report $::env(REPORTS_DIR)/6_4_route_drc_$step.rpt
+  for { set attempt 1 } { 1 } { incr attempt } {
+    set log $::env(REPORTS_DIR)/6_4_droute_${step}_$attempt.log
     utl::teeFileBegin $log
     set status [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
     utl::teeFileEnd
     if { $status == 0 } {
-      return
+      break
     }
     set in [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
     close $in
-    if { [llength $pins] == 0 } {
+    if { [llength $pins] == 0 || $attempt == 3 } {
       fail "detailed route: $message"
     }
     foreach {match pin} $pins {
       set slash [string last "/" $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      set inst_name [string range $pin 0 [expr { $slash - 1 }]]
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
       set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
+      dict set ::rerouted_nets [$net getName] 1
+      dict unset kept [$net getName]
       puts "eco: [$net getName] rerouted, since $pin lost its access point"
     }
   }
-  fail "detailed route still stops after three attempts"
+
+  # Count the router's violations and the wires it changed outside the changed nets
+  set violations 0
+  if { [file exists $drc_report] } {
+    set in [open $drc_report]
+    foreach line [split [read $in] "\n"] {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr violations
+      }
+    }
+    close $in
+  }
+  set after [wire_signatures]
+  set moved {}
+  dict for {name signature} $kept {
+    if { ![dict exists $after $name] || [dict get $after $name] != $signature } {
+      lappend moved $name
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unrouted
+    }
+  }
+  puts [format "eco: %s routed in %d s, %d nets rerouted, %d of %d other wired nets unchanged, %d violations, %d changed nets without wire" \
+          $step [expr { [clock seconds] - $start }] [dict size $nets] [expr { [dict size $kept] - [llength $moved] }] \
+          [dict size $kept] $violations $unrouted]
+  foreach name $moved {
+    dict set ::moved_nets $name 1
+    puts "eco: $step, the router also moved the wires of $name"
+  }
+  if { $violations > 0 || $unrouted > 0 } {
+    fail "$step left $violations violations in $drc_report and $unrouted changed nets without wire"
+  }
 }
 
+# Repair antennas until none is left, at most three passes
+# Each pass reroutes the nets that got a diode, and those of any cell the diodes moved, on the
+# guides of their first route. In run routed_1 one round left two nets over the ratio.
+proc repair_changed_antennas { round } {
+  global diode_cell
+  set wires [wire_signatures]
+  for { set pass 1 } { $pass <= 3 && [check_antennas] > 0 } { incr pass } {
+    set snapshot [placement_snapshot]
+    repair_antennas $diode_cell -ratio_margin 30
+    set nets [changed_nets $snapshot]
 
-# One round of repair on the extracted database, then legalization and routing of what changed
-proc repair_round { round clock_nets } {
-  global block tie_cell padded_cells diode_cell
-  # Record the placement, so that only what the repair touches is rerouted
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    # List the other nets whose wires changed before the reroute
+    # In run eco_incremental a met1 jog moved there on the output net of the gate that got a diode.
+    set after [wire_signatures]
+    dict for {name signature} $wires {
+      if { ![dict exists $nets $name] && (![dict exists $after $name] || [dict get $after $name] != $signature) } {
+        dict set ::moved_nets $name 1
+        puts "eco: ${round}_antenna_$pass, the wires of $name changed in the antenna repair"
+      }
+    }
+    route_changes $nets ${round}_antenna_$pass 0
+    set wires [wire_signatures]
   }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_4_antennas.rpt]
+  puts "eco: $antennas nets break the antenna rule after the repair"
+}
 
-  # Give the registers of each slow clock net buffers of their own in compact groups
-  # A net that an earlier round split already has a compact group, so its buffer is made
-  # stronger in place of a second level.
+# The next larger clock gate or clock buffer of the same kind, or nothing when it is the largest
+proc larger_clock_stage { inst } {
+  set master [$inst getMaster]
+  if { ![regexp {^(.*__(sdlclkp|clkbuf))_([0-9]+)$} [$master getName] -> family kind drive] } {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if { [regexp {^(.*__(?:sdlclkp|clkbuf))_([0-9]+)$} [$candidate getName] -> other other_drive]
+           && $other == $family && $other_drive > $drive
+           && ($best == "" || $other_drive < $best_drive) } {
+        set best [$candidate getName]
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Mend each slow clock net at its driver
+# A gate copy or leaf buffer that is not yet the largest of its kind is upsized, since each
+# carries about ten registers or fewer. Other nets get split buffers in compact groups, and a net
+# that an earlier round split gets a stronger buffer in place of a second level.
+proc mend_clock_nets { clock_nets } {
+  set upsized 0
   set clock_buffers 0
   set resized 0
   dict for {name net} $clock_nets {
-    set driver [split_buffer_of $net]
-    if { $driver != "NULL" } {
+    set driver [net_driver $net]
+    if { $driver != "NULL" && [string match "eco_clock_split_*" [$driver getName]] } {
       if { [[$driver getMaster] getName] != "sky130_fd_sc_hd__clkbuf_16" } {
         replace_cell [$driver getName] sky130_fd_sc_hd__clkbuf_16
         incr resized
       }
       continue
     }
-    incr clock_buffers [split_clock_net $net 80 eco_clock_split 1]
+    set larger [expr { $driver == "NULL" ? "" : [larger_clock_stage $driver] }]
+    if { $larger != "" } {
+      puts "eco: [$driver getName] upsized from [[$driver getMaster] getName] to $larger for $name"
+      replace_cell [$driver getName] $larger
+      incr upsized
+      continue
+    }
+    set inserted [split_clock_net $net 80 eco_clock_split 1]
+    puts "eco: $name, driven by [expr { $driver == "NULL" ? "a port" : [[$driver getMaster] getName] }], split by $inserted buffers"
+    incr clock_buffers $inserted
   }
-  puts "eco: [dict size $clock_nets] clock nets with slow register pins, $clock_buffers split buffers inserted and $resized resized"
+  puts "eco: [dict size $clock_nets] clock nets with slow register pins, $upsized gates and leaf buffers upsized, $clock_buffers split buffers inserted and $resized split buffers resized"
+}
+
+# One round of repair on the extracted database, then legalization and routing of what changed
+proc repair_round { round clock_nets } {
+  set snapshot [placement_snapshot]
+
+  mend_clock_nets $clock_nets
 
   # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
   # a few picoseconds of its limit after one round can end over it after the reroute
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100
-  # The full reroute below moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns,
-  # the slow corner went from +0.005 to -0.007 ns in run routed_1.
+  # The reroute moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns, the slow
+  # corner went from +0.005 to -0.007 ns in run routed_1.
   repair_timing -hold -hold_margin 0.05
 
   # Delay the hold endpoints that the repair left
@@ -265,73 +504,33 @@ proc repair_round { round clock_nets } {
   }
   puts "eco: $hold_buffers delay cells on hold endpoints"
 
-  # Legalize the new and resized cells only
-  # Tie cells stay free, so that they can keep their padding beside a resized neighbour.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == $master
-         && $master != $tie_cell && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -masters $padded_cells -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if { [catch { check_placement -verbose } message] } {
-    fail "check_placement: $message"
-  }
+  legalize_changes $snapshot
+  route_changes [changed_nets $snapshot] $round
+  repair_changed_antennas $round
+}
 
-  # Take the wires off every net whose pins changed or moved
-  set changed_nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if { [dict exists $before $name] && [dict get $before $name] == $now } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND" } {
-        dict set changed_nets [$net getName] $net
-      }
-    }
+proc write_net_list { nets file } {
+  set out [open $file w]
+  foreach name [lsort [dict keys $nets]] {
+    puts $out $name
   }
-  dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $changed_nets] nets to reroute"
+  close $out
+}
 
-  # Route the changes
-  # Access points are found again for every pin first, since the router otherwise keeps those of
-  # the first route and stops on pins of rebuilt nets (DRT-1231). The router then routes the whole
-  # design again, which took about an hour on 8 threads.
-  set_routing_layers -signal met1-met4 -clock met3-met4
-  pin_access
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_4_congestion.rpt
-  route_changes $::env(REPORTS_DIR)/6_4_route_drc.rpt
+set ::rerouted_nets [dict create]
+set ::moved_nets [dict create]
 
-  # Repair antennas until none is left, at most three passes
-  # In run routed_1 one round left two nets over the ratio.
-  for { set pass 1 } { $pass <= 3 && [check_antennas] > 0 } { incr pass } {
-    puts "eco: antenna repair pass $pass"
-    repair_antennas $diode_cell -ratio_margin 30
-    route_changes $::env(REPORTS_DIR)/6_4_route_drc.rpt
-  }
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_4_antennas.rpt]
-  puts "eco: $antennas nets break the antenna rule after the repair"
+# Run a scripted change in place of the repair, routed as a round routes its repair
+if { [info exists ::env(ECO_CHANGE)] } {
+  puts "eco: running $::env(ECO_CHANGE)"
+  source $::env(ECO_CHANGE)
+  exit 0
 }
 
 # Repair in rounds until the extracted database passes, at most two rounds
 # Each round extracts the database, repairs it, legalizes the new and resized cells and routes
 # the nets that changed. The round after the last repair only measures.
+set stage_start [clock seconds]
 set max_rounds 2
 set ::hold_count 0
 set round 0
@@ -358,7 +557,6 @@ while { 1 } {
     break
   }
   incr round
-  set ::eco_round $round
   repair_round $round $clock_nets
   set round_odb $::env(FLOW_BUILD)/6_4_eco_round$round.odb
   puts "eco: writing $round_odb"
@@ -376,8 +574,12 @@ if { $round == 0 } {
   if { ![design_is_routed] } {
     fail "some nets are not routed after the ECO"
   }
+  write_net_list $::rerouted_nets $::env(REPORTS_DIR)/6_4_rerouted_nets.txt
+  write_net_list $::moved_nets $::env(REPORTS_DIR)/6_4_moved_nets.txt
+  puts "eco: [dict size $::rerouted_nets] changed nets rerouted and [dict size $::moved_nets] other nets moved by the router in $round rounds, listed in $::env(REPORTS_DIR)"
   save_stage 6_4_eco
 }
+puts [format "eco: stage took %.1f minutes before the timing report" [expr { ([clock seconds] - $stage_start) / 60.0 }]]
 set ::env(ECO_REPORT) 1
 if { [catch { exec openroad -no_init -no_splash -threads 8 -exit [info script] >@ stdout 2>@ stderr } message] } {
   fail "timing report of the ECO database: $message"

@@ -161,6 +161,22 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - 0
      - 47.82%, 532,199 instances with fill
+   * - ``clock_copies``
+     - clock tree stage alone on the placed database of ``release_1_1``, seven trials of gate copies and tap trees
+     - +0.403 ns at the tree stage (``cts_t6``)
+     - 0
+     - +0.370 ns at ss, +0.059 ns at ff (flow constraints)
+     - not routed
+     - not routed
+     - 47.89%, 151,420 instances
+   * - ``eco_incremental``
+     - ECO stage and a scripted change on the filled database of ``release_1_1``, routing only the changed nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in the router's reports
+     - as ``release_1_1``
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

@@ -1,0 +1,276 @@
+ECO routing of the changed nets only
+====================================
+
+The ECO stage (``flow/eco.tcl``) repairs the filled database of Flagstaff-HF
+(155,000 placed cells, 6 SRAM macros, about 103,450 routed signal nets) in
+rounds, and each round has to route the nets that its repair changed. In run
+``release_1_1`` the router routed the whole design again in every round, and
+the stage took 1 hour 46 minutes for two rounds. This run found the cause,
+changed the stage, and measured it on the filled database of
+``release_1_1`` (``6_3_fill``, copied into a scratch folder) with OpenROAD
+26Q2 on 8 threads, while clock-tree trials ran on the same machine.
+
+Cause
+-----
+
+In ``release_1_1`` each round ran ``pin_access``, then
+``global_route -end_incremental``, then ``detailed_route``. The first round
+had changed 818 nets, but the router read guides for every net and started
+from nothing:
+
+.. code-block:: text
+
+   eco: 818 nets to reroute
+   [INFO DRT-0157] Number of guides:     824974
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 58901.
+   [INFO DRT-0267] cpu time = 03:45:44, elapsed time = 00:31:26, memory = 7750.43 (MB), peak = 8134.10 (MB)
+
+Three sessions on the same database, each with a small change (one buf_2
+resized to buf_4 and one buffer inserted), counted the signal nets that held
+a wire after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - After loading
+     - After the change
+     - After ``pin_access``
+     - After ``global_route -end_incremental``
+     - 0th iteration
+   * - Without ``pin_access``
+     - 103,450
+     - 103,447
+     - not run
+     - 103,447
+     - 13 violations, none after the 1st
+   * - ``pin_access`` before the global route
+     - 103,450
+     - 103,447
+     - not counted
+     - 0
+     - stopped before the route
+   * - ``pin_access`` alone
+     - 103,450
+     - no change
+     - 103,450
+     - not run
+     - not run
+
+``pin_access`` alone keeps every wire, and so does the incremental global
+route alone, but the two together leave no signal net with a wire. The
+router then has nothing to keep and routes the whole design, which is the
+58,901 violations above. The database does keep the first route's guides and
+access points (every signal net had guides after loading, and the pins had
+their preferred access points), and ``detailed_route`` finds access for all
+155,032 instances again by itself in a fresh session, in 2 minutes 43
+seconds:
+
+.. code-block:: text
+
+   #scanned instances     = 155032
+   #stdCellPinNoAp        = 0
+   [INFO DRT-0267] cpu time = 00:21:36, elapsed time = 00:02:43, memory = 3062.52 (MB), peak = 3094.33 (MB)
+
+The stage's comment blamed ``DRT-1231``. That error came from an earlier
+form of the stage in run ``backend_route``, which routed without
+``pin_access`` and stopped in the 0th iteration on set and reset pins of
+registers whose nets the repair had rebuilt:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_segmenter/free_list.count_q\[6\]$_DFF_PN1_/SET_B does not have access point
+   [ERROR DRT-1231] Pin gen_engine\[2\].u_engine/solver.setup_tag_2\[0\]$_DFF_PN0_/RESET_B does not have access point
+
+Its pin access had found points for every pin (``#stdCellPinNoAp = 0``), and
+the database of that attempt was not kept, so the cell that blocked those
+pins was not found. ``pin_access`` made the error go away only because the
+whole design was then routed from nothing. The error did not occur in any
+session of this run.
+
+What the stage does now
+-----------------------
+
+The stage no longer runs ``pin_access``. Each round takes a snapshot of every
+instance (master, place, orientation and the net on each pin) before it
+changes anything. After the clock mending, the repair and the legalization,
+the changed nets are those on any instance that is new, removed, resized or
+moved, and the old and the new net of any pin that was reconnected. Only their wires
+are taken off, the incremental global route gives them guides, and
+``detailed_route`` routes them. Each antenna pass takes a new snapshot
+before ``repair_antennas`` and reroutes only the nets that got a diode, on the
+guides of their first route. After every route the stage compares the
+encoded wire of every other net with its copy from before the route, counts
+the router's violations, and lists the nets that were rerouted and any other
+net whose wire changed (``6_4_rerouted_nets.txt`` and
+``6_4_moved_nets.txt``).
+
+While the database holds wires, the router keeps every other wire in its
+first three iterations and routes only the nets without one. A violation
+that it cannot clear there is cleared in the later iterations, which may
+move other nets' wires. The router cannot hold every wire in that case, and
+in the runs below its held iterations left 5 to 723 violations. The stage
+does not stop for that: it finishes the route clean and names every net that
+moved.
+
+A slow clock net is now mended at its driver. A clock gate that is not the
+largest of its kind is replaced by the next size up (sdlclkp_2 by
+sdlclkp_4), and a net whose driver is not a gate, or is already the largest
+gate, is split as before. The stage prints how many gates it upsized and
+how many split buffers it inserted.
+
+Proof on a scripted change
+--------------------------
+
+``runs/eco/proof.tcl`` runs inside the stage (``ECO_CHANGE``) on the filled
+database and calls the stage's own procedures. It resizes a buf_2 to buf_4,
+inserts a buffer in front of two loads, mends the net behind the first
+sdlclkp_2 as a slow clock net, legalizes, routes, and runs the antenna
+passes. It writes a DEF before and after, and ``runs/eco/compare_nets.py``
+compares the wiring of every net in the two NETS sections.
+
+The proof ran in run ``eco_incremental`` (log lines from it):
+
+.. code-block:: text
+
+   eco: gen_engine\[0\].u_engine/control.dispatch_gate.gate_cell upsized from sky130_fd_sc_hd__sdlclkp_2 to sky130_fd_sc_hd__sdlclkp_4 for gen_engine\[0\].u_engine/control.dispatch_clk
+   eco: 1 clock nets with slow register pins, 1 clock gates upsized, 0 split buffers inserted and 0 split buffers resized
+   eco: proof, 10 changed nets to reroute
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: proof routed in 324 s, 10 nets rerouted, 103438 of 103441 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: proof_antenna_1 routed in 319 s, 1 nets rerouted, 103448 of 103449 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   compare: 11 changed nets and 4 moved nets listed, 15 nets with different wiring
+   compare: 103438 unlisted nets compared, 103437 identical, 1 different
+   compare: wiring of gen_engine\[1\].u_engine/net13374 differs, and the stage did not list it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Changed nets (resize, buffer, clock gate, one antenna diode)
+     - 11, one of them new
+   * - Changed nets routed again
+     - 11
+   * - Other nets whose wires the router moved, listed by the stage
+     - 4 (3 in the first route, 1 in the antenna pass)
+   * - Other nets whose wires changed without being listed
+     - 1 (``gen_engine[1].u_engine/net13374``)
+   * - Nets compared from the DEF NETS sections, identical
+     - 103,437 of 103,438
+   * - Router violations after each route
+     - 0 and 0
+   * - Nets over the antenna ratio after the repair
+     - 0 (1 before it, 1 diode inserted)
+   * - Time to route the change (two routes)
+     - 10.7 minutes, of which 5.8 are pin access
+
+The router's first three iterations held every other wire and left 5
+violations after the first route and 1 after the antenna pass. The fourth
+iteration cleared them by moving the wires of 3 and 1 other nets. The one
+unlisted net is the output net of the gate whose input got the diode
+(``place13374``). One met1 jog on it moved by 0.26 um between the first
+route and the antenna reroute, where the stage did not compare wires.
+The stage now also compares the wires across the antenna repair, but the
+proof was not run again after that change.
+
+Stage on the filled database
+----------------------------
+
+The stage itself then ran on the same filled database in run
+``eco_incremental``, with the flow as committed except the wire check across
+the antenna repair. Its first round made the same repair as in
+``release_1_1`` (16 slow clock nets, all behind clkbuf_16 leaf buffers, so
+no gate was upsized and 61 split buffers went in) and changed the same
+number of nets:
+
+.. code-block:: text
+
+   eco: 16 clock nets with slow register pins, 0 clock gates upsized, 61 split buffers inserted and 0 split buffers resized
+   eco: 1, 818 changed nets to reroute
+   [INFO DRT-0199]   Number of violations = 5713.
+   [INFO DRT-0199]   Number of violations = 943.
+   [INFO DRT-0199]   Number of violations = 723.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 1 routed in 583 s, 818 nets rerouted, 102204 of 102705 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   [INFO GRT-0015] Inserted 41 diodes.
+   eco: 1_antenna_1, 27 changed nets to reroute
+
+The incremental global route took the wires off 14 other nets (config
+register and segmenter nets and three clock leaf nets), and the router moved
+the wires of 501 more, about 0.5% of the routed nets, to clear the 723
+violations that were left with every other wire held. The first antenna pass
+put 41 diodes on 27 nets and rerouted them in 401 s. It started from 1,195
+violations, left 233 with the other wires held, and moved 182 other nets to
+clear them. A second pass put 3 diodes on 3 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``release_1_1``
+     - ``eco_incremental``
+   * - Nets changed by round 1
+     - 818
+     - 818
+   * - Router violations, 0th iteration
+     - 58,901
+     - 5,713
+   * - Other nets rerouted or moved in round 1
+     - all
+     - 715 (14 by the global route, 701 by the router)
+   * - Round 1 route, pin access included
+     - 37.7 minutes
+     - 9.7 minutes
+   * - Round 1 antenna passes
+     - 8.4 minutes, one pass
+     - 12.4 minutes, two passes
+   * - Stage start to the round 1 database
+     - 51 minutes
+     - 27.7 minutes
+   * - Whole stage, two rounds
+     - 1 hour 46 minutes
+     - not measured
+
+A first attempt of the stage took as changed every net of a register whose
+clock pin moved to a split buffer's net. It found 1,642 changed nets, and the
+router moved 595 others. The changed set now takes only the nets of the pins
+that were reconnected, which gave the 818 above.
+
+What was not checked
+--------------------
+
+- The stage does not hold every other wire. When the first three iterations
+  leave violations, the later ones move other nets, and the stage lists them
+  in ``6_4_moved_nets.txt`` in place of stopping. Holding them would need the
+  scratch-session method (held nets made special, from the DEF), which was
+  not tried.
+- ``global_route -end_incremental`` took the wires off some nets that the
+  change did not touch (listed by the stage). Whether
+  ``-allow_congestion`` avoids that was not tried. In a fresh session the
+  incremental global route also knows nothing of the routed nets (its
+  congestion report showed a demand of 6 against 1,690,977 tracks), so new
+  guides ignore congestion.
+- The check of the antenna repair's own wire changes was added after the
+  proof and has not run.
+- The cell that blocked the ``DRT-1231`` pins of run ``backend_route`` was
+  not found. If that error comes back on a changed net, taking its wire off
+  again does not help, and the stage stops after three attempts.
+- The whole-block ``check_drc`` of the proof did not run, because the proof
+  stopped at the comparison. The DRC figures above are the router's own
+  reports.
+- The trial sessions that counted the wires after ``pin_access`` were
+  scratch scripts and are not kept.
+- The stage run had not finished its second round when this record was
+  written, so the whole stage time, the second round and the timing of the
+  new database are not measured. Its log ends with the stage time once it
+  finishes.
+- The sign-off command, the GDS, LVS and the final views were not run on the
+  new ECO database.
+- The clock-tree trials on the same machine slowed every run. Times are
+  wall clock on 8 threads.
