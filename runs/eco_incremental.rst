@@ -114,11 +114,11 @@ in the runs below its held iterations left 5 to 723 violations. The stage
 does not stop for that: it finishes the route clean and names every net that
 moved.
 
-A slow clock net is now mended at its driver. A clock gate that is not the
-largest of its kind is replaced by the next size up (sdlclkp_2 by
-sdlclkp_4), and a net whose driver is not a gate, or is already the largest
-gate, is split as before. The stage prints how many gates it upsized and
-how many split buffers it inserted.
+A slow clock net is now mended at its driver. A clock gate or clkbuf that is
+not the largest of its kind is replaced by the next size up (sdlclkp_2 by
+sdlclkp_4, clkbuf_4 by clkbuf_8), and a net whose driver is neither, or is
+already the largest, is split as before. The stage prints how many drivers
+it upsized and how many split buffers it inserted.
 
 Proof on a scripted change
 --------------------------
@@ -130,22 +130,42 @@ sdlclkp_2 as a slow clock net, legalizes, routes, and runs the antenna
 passes. It writes a DEF before and after, and ``runs/eco/compare_nets.py``
 compares the wiring of every net in the two NETS sections.
 
-The proof ran in run ``eco_incremental`` (log lines from it):
+The first run of the proof failed, as it should have: the comparison found
+one net whose wiring had changed and that the stage had not listed.
+
+.. code-block:: text
+
+   compare: 103438 unlisted nets compared, 103437 identical, 1 different
+   compare: wiring of gen_engine\[1\].u_engine/net13374 differs, and the stage did not list it
+
+It is the output net of the gate whose input got the diode (``place13374``).
+``repair_antennas`` itself moved one met1 jog on it by 0.26 um, between the
+first route and the antenna reroute, where the stage did not yet compare
+wires. The stage now compares every net's wires across the antenna repair
+too. The proof then also checks the whole block with OpenROAD's
+``check_drc``, before and after the change, in a session of its own for the
+filled database. That check reads 81 li1 spacing violations inside cells
+on the filled database of ``release_1_1``, whose GDS passed the sign-off
+decks, so the proof fails only on a violation that the change added.
+
+The second run (log lines from it):
 
 .. code-block:: text
 
    eco: gen_engine\[0\].u_engine/control.dispatch_gate.gate_cell upsized from sky130_fd_sc_hd__sdlclkp_2 to sky130_fd_sc_hd__sdlclkp_4 for gen_engine\[0\].u_engine/control.dispatch_clk
-   eco: 1 clock nets with slow register pins, 1 clock gates upsized, 0 split buffers inserted and 0 split buffers resized
    eco: proof, 10 changed nets to reroute
    [INFO DRT-0199]   Number of violations = 42.
    [INFO DRT-0199]   Number of violations = 5.
    [INFO DRT-0199]   Number of violations = 5.
    [INFO DRT-0199]   Number of violations = 0.
-   eco: proof routed in 324 s, 10 nets rerouted, 103438 of 103441 other wired nets unchanged, 0 violations, 0 changed nets without wire
-   eco: proof_antenna_1 routed in 319 s, 1 nets rerouted, 103448 of 103449 other wired nets unchanged, 0 violations, 0 changed nets without wire
-   compare: 11 changed nets and 4 moved nets listed, 15 nets with different wiring
-   compare: 103438 unlisted nets compared, 103437 identical, 1 different
-   compare: wiring of gen_engine\[1\].u_engine/net13374 differs, and the stage did not list it
+   eco: proof routed in 319 s, 10 nets rerouted, 103438 of 103441 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: proof_antenna_1, the wires of gen_engine\[1\].u_engine/net13374 changed in the antenna repair
+   eco: proof_antenna_1 routed in 336 s, 1 nets rerouted, 103448 of 103449 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   compare: 11 changed nets and 5 moved nets listed, 15 nets with different wiring
+   compare: 103437 unlisted nets compared, 103437 identical, 0 different
+   compare: PASS
+   proof: 1 diodes, 5 other nets moved by the router, 0 antenna nets, check_drc 81 violations before and 81 after, 0 new, design routed 1, change routed in 12.4 minutes
+   proof: PASS
 
 .. list-table::
    :header-rows: 1
@@ -156,27 +176,26 @@ The proof ran in run ``eco_incremental`` (log lines from it):
      - 11, one of them new
    * - Changed nets routed again
      - 11
-   * - Other nets whose wires the router moved, listed by the stage
-     - 4 (3 in the first route, 1 in the antenna pass)
+   * - Other nets whose wires moved, listed by the stage
+     - 5: 3 by the router in the first route, 1 by the antenna repair
+       itself and 1 by the router in the antenna pass
    * - Other nets whose wires changed without being listed
-     - 1 (``gen_engine[1].u_engine/net13374``)
+     - 0
    * - Nets compared from the DEF NETS sections, identical
-     - 103,437 of 103,438
+     - 103,437 of 103,437 unlisted nets
    * - Router violations after each route
      - 0 and 0
+   * - ``check_drc`` of the whole block, before and after
+     - 81 and 81, none new
    * - Nets over the antenna ratio after the repair
      - 0 (1 before it, 1 diode inserted)
    * - Time to route the change (two routes)
-     - 10.7 minutes, of which 5.8 are pin access
+     - 12.4 minutes, of which about 5.5 are pin access
 
 The router's first three iterations held every other wire and left 5
 violations after the first route and 1 after the antenna pass. The fourth
-iteration cleared them by moving the wires of 3 and 1 other nets. The one
-unlisted net is the output net of the gate whose input got the diode
-(``place13374``). One met1 jog on it moved by 0.26 um between the first
-route and the antenna reroute, where the stage did not compare wires.
-The stage now also compares the wires across the antenna repair, but the
-proof was not run again after that change.
+iteration cleared them by moving the wires of 3 and 1 other nets. Run the
+proof on a built filled database with ``make eco-proof``.
 
 Stage on the filled database
 ----------------------------
@@ -256,21 +275,16 @@ What was not checked
   incremental global route also knows nothing of the routed nets (its
   congestion report showed a demand of 6 against 1,690,977 tracks), so new
   guides ignore congestion.
-- The check of the antenna repair's own wire changes was added after the
-  proof and has not run.
 - The cell that blocked the ``DRT-1231`` pins of run ``backend_route`` was
   not found. If that error comes back on a changed net, taking its wire off
   again does not help, and the stage stops after three attempts.
-- The whole-block ``check_drc`` of the proof did not run, because the proof
-  stopped at the comparison. The DRC figures above are the router's own
-  reports.
+- The proof's DRC figures are the router's reports and OpenROAD's
+  ``check_drc``. The sign-off decks were not run on the proof's database;
+  the release build runs them on its own ECO database.
 - The trial sessions that counted the wires after ``pin_access`` were
   scratch scripts and are not kept.
-- The stage run had not finished its second round when this record was
-  written, so the whole stage time, the second round and the timing of the
-  new database are not measured. Its log ends with the stage time once it
-  finishes.
-- The sign-off command, the GDS, LVS and the final views were not run on the
-  new ECO database.
+- The stage run on this database was stopped in its second round, so the
+  whole stage time and the second round are not measured here. Run
+  ``release_1_2`` gives the stage's time on its own database.
 - The clock-tree trials on the same machine slowed every run. Times are
   wall clock on 8 threads.
