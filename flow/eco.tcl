@@ -444,16 +444,19 @@ proc net_driver { net } {
 # Mend each slow clock net at its driver
 # A gate copy or leaf buffer that is not yet the largest of its kind is upsized, since each
 # carries about ten registers or fewer. Other nets get split buffers in compact groups, and a net
-# that an earlier round split gets a stronger buffer in place of a second level.
+# that an earlier round split gets a stronger buffer in place of a second level. The splits go
+# in first and the resizing last, because replace_cell leaves the estimate stale, and the next
+# insert_buffer or repair then stops (EST-0104, run release_1_2).
 proc mend_clock_nets { clock_nets } {
-  set upsized 0
+  set resizes {}
   set clock_buffers 0
+  set upsized 0
   set resized 0
   dict for {name net} $clock_nets {
     set driver [net_driver $net]
     if { $driver != "NULL" && [string match "eco_clock_split_*" [$driver getName]] } {
       if { [[$driver getMaster] getName] != "sky130_fd_sc_hd__clkbuf_16" } {
-        replace_cell [$driver getName] sky130_fd_sc_hd__clkbuf_16
+        lappend resizes [list $driver sky130_fd_sc_hd__clkbuf_16]
         incr resized
       }
       continue
@@ -461,7 +464,7 @@ proc mend_clock_nets { clock_nets } {
     set larger [expr { $driver == "NULL" ? "" : [larger_clock_stage $driver] }]
     if { $larger != "" } {
       puts "eco: [$driver getName] upsized from [[$driver getMaster] getName] to $larger for $name"
-      replace_cell [$driver getName] $larger
+      lappend resizes [list $driver $larger]
       incr upsized
       continue
     }
@@ -469,14 +472,16 @@ proc mend_clock_nets { clock_nets } {
     puts "eco: $name, driven by [expr { $driver == "NULL" ? "a port" : [[$driver getMaster] getName] }], split by $inserted buffers"
     incr clock_buffers $inserted
   }
+  foreach item $resizes {
+    lassign $item inst master
+    replace_cell [$inst getName] $master
+  }
   puts "eco: [dict size $clock_nets] clock nets with slow register pins, $upsized gates and leaf buffers upsized, $clock_buffers split buffers inserted and $resized split buffers resized"
 }
 
 # One round of repair on the extracted database, then legalization and routing of what changed
 proc repair_round { round clock_nets } {
   set snapshot [placement_snapshot]
-
-  mend_clock_nets $clock_nets
 
   # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
   # a few picoseconds of its limit after one round can end over it after the reroute
@@ -503,6 +508,9 @@ proc repair_round { round clock_nets } {
     incr ::hold_count
   }
   puts "eco: $hold_buffers delay cells on hold endpoints"
+
+  # Mend the slow clock nets after the repair, since their resizing must come last
+  mend_clock_nets $clock_nets
 
   legalize_changes $snapshot
   route_changes [changed_nets $snapshot] $round
