@@ -280,6 +280,28 @@ proc legalize_changes { snapshot } {
   }
 }
 
+# Violations in a router report
+proc drc_count { report } {
+  set violations 0
+  if { [file exists $report] } {
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+      if { [string match "violation type:*" [string trim $line]] } {
+        incr violations
+      }
+    }
+    close $in
+  }
+  return $violations
+}
+
+# Give every net a new guide, with no wire kept
+proc route_in_full { step } {
+  global_route -start_incremental
+  pin_access
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_4_congestion_${step}_full.rpt
+}
+
 # Route the changed nets and hold every other wire where the router can
 # Run no pin_access here. Followed by global_route -end_incremental, it left no signal net with a
 # wire in run eco_incremental, and the router then routed the whole design. While the database
@@ -314,22 +336,41 @@ proc route_changes { nets step { guides 1 } } {
   }
 
   # Route, and reroute from its guide any net whose pin lost its access point
-  # A new neighbour can block the access of a pin on a net that the change did not touch
-  # (DRT-1231). That net then joins the changed ones.
+  # A new neighbour can block the access of a pin (DRT-1231), and held wires can leave the route
+  # with violations that it cannot clear. In run release_1_2 the first round stopped twice on
+  # reset pins and then ended with 4,525 shorts against held wires after 64 iterations, where a
+  # clean change converges in five. A pin without access gets its own and its neighbours' nets
+  # rerouted once, an incremental route stops after 20 iterations, and after a second DRT-1231
+  # or with violations left, the whole design is routed again as the stage did before:
+  # pin_access inside the incremental global route takes every wire off.
   set drc_report $::env(REPORTS_DIR)/6_4_route_drc_$step.rpt
+  set full 0
   for { set attempt 1 } { 1 } { incr attempt } {
     set log $::env(REPORTS_DIR)/6_4_droute_${step}_$attempt.log
     utl::teeFileBegin $log
-    set status [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+    set limit [expr { $full ? {} : {-droute_end_iter 20} }]
+    set status [catch { detailed_route -output_drc $drc_report -verbose 1 {*}$limit } message]
     utl::teeFileEnd
     if { $status == 0 } {
-      break
+      if { $full || [drc_count $drc_report] == 0 } {
+        break
+      }
+      puts "eco: $step, [drc_count $drc_report] violations remain with the other wires held, so the whole design is routed again"
+      route_in_full $step
+      set full 1
+      continue
     }
     set in [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $in]]
     close $in
-    if { [llength $pins] == 0 || $attempt == 3 } {
+    if { [llength $pins] == 0 || $full } {
       fail "detailed route: $message"
+    }
+    if { $attempt > 1 } {
+      puts "eco: $step, DRT-1231 again after the retry, so the whole design is routed again"
+      route_in_full $step
+      set full 1
+      continue
     }
     foreach {match pin} $pins {
       set slash [string last "/" $pin]
@@ -339,26 +380,39 @@ proc route_changes { nets step { guides 1 } } {
         set inst [$block findInst [string map {\\ ""} $inst_name]]
       }
       set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-      if { [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+
+      # Take the wires off the pin's net and off the nets of the cells around it
+      # Their held wires are what blocks the pin, so rerouting its own net alone stopped on the
+      # same kind of pin again.
+      set box [$inst getBBox]
+      set margin [expr { 3 * [$block getDbUnitsPerMicron] }]
+      set around [list $net]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+             || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set other_net [$iterm getNet]
+          if { $other_net != "NULL" && [$other_net getSigType] != "POWER" && [$other_net getSigType] != "GROUND" } {
+            lappend around $other_net
+          }
+        }
       }
-      dict set ::rerouted_nets [$net getName] 1
-      dict unset kept [$net getName]
-      puts "eco: [$net getName] rerouted, since $pin lost its access point"
+      foreach other_net [lsort -unique $around] {
+        if { [$other_net getWire] != "NULL" } {
+          odb::dbWire_destroy [$other_net getWire]
+        }
+        dict set ::rerouted_nets [$other_net getName] 1
+        dict unset kept [$other_net getName]
+      }
+      puts "eco: [llength [lsort -unique $around]] nets around $pin rerouted, since the pin lost its access point"
     }
   }
 
   # Count the router's violations and the wires it changed outside the changed nets
-  set violations 0
-  if { [file exists $drc_report] } {
-    set in [open $drc_report]
-    foreach line [split [read $in] "\n"] {
-      if { [string match "violation type:*" [string trim $line]] } {
-        incr violations
-      }
-    }
-    close $in
-  }
+  set violations [drc_count $drc_report]
   set after [wire_signatures]
   set moved {}
   dict for {name signature} $kept {
@@ -377,7 +431,12 @@ proc route_changes { nets step { guides 1 } } {
           [dict size $kept] $violations $unrouted]
   foreach name $moved {
     dict set ::moved_nets $name 1
-    puts "eco: $step, the router also moved the wires of $name"
+    if { !$full } {
+      puts "eco: $step, the router also moved the wires of $name"
+    }
+  }
+  if { $full } {
+    puts "eco: $step, routed in full, [llength $moved] other nets moved"
   }
   if { $violations > 0 || $unrouted > 0 } {
     fail "$step left $violations violations in $drc_report and $unrouted changed nets without wire"
