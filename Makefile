@@ -29,7 +29,7 @@ export REPORTS_DIR := $(BUILD)/reports
 export TMPDIR := /tmp
 
 .PHONY: all ci model approved macros synth floorplan scan utilization place_global place_detail \
-        stitch power-sources check-power-sources clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco eco_final views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
+        stitch power-sources check-power-sources clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
         check-floorplan picture picture-routed picture-clock eco-proof clean
 
 all: views audit-final
@@ -156,15 +156,6 @@ $(STAMPS)/eco.stamp: $(STAMPS)/fill.stamp FORCE
 	  $(ROOT)/flow/eco.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $< \
 	  -- $(OPENROAD) $(ROOT)/flow/eco.tcl
 
-# Second ECO pass on the ECO database, for what the first pass's last reroute left
-# In run release_1_2 the first pass's second round ended at -0.018 ns of setup with 5 slew
-# violations on its extraction, as the reroute moved the wires that its repair had timed.
-eco_final: $(STAMPS)/eco_final.stamp
-$(STAMPS)/eco_final.stamp: $(STAMPS)/eco.stamp FORCE
-	@IN_ODB=$(BUILD)/6_4_eco.odb OUT_ODB=$(BUILD)/6_5_eco.odb REPORTS_DIR=$(BUILD)/reports/eco_final $(STAGE) $@ $(BUILD)/6_5_eco.odb \
-	  $(ROOT)/flow/eco.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $< \
-	  -- $(OPENROAD) $(ROOT)/flow/eco.tcl
-
 # Proof that the ECO routes only what it changed: a scripted change on the filled database
 eco-proof: $(STAMPS)/fill.stamp
 	IN_ODB=$(BUILD)/6_3_fill.odb OUT_ODB=$(BUILD)/6_4_eco_proof.odb ECO_CHANGE=$(ROOT)/runs/eco/proof.tcl \
@@ -172,8 +163,8 @@ eco-proof: $(STAMPS)/fill.stamp
 
 # Hand-off views: database, GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 views: $(STAMPS)/views.stamp
-$(STAMPS)/views.stamp: $(STAMPS)/eco_final.stamp FORCE
-	@IN_ODB=$(BUILD)/6_5_eco.odb OUT_ODB=$(BUILD)/6_final.odb $(STAGE) $@ $(BUILD)/6_final.odb \
+$(STAMPS)/views.stamp: $(STAMPS)/eco.stamp FORCE
+	@IN_ODB=$(BUILD)/6_4_eco.odb OUT_ODB=$(BUILD)/6_final.odb $(STAGE) $@ $(BUILD)/6_final.odb \
 	  $(ROOT)/flow/final.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $< \
 	  -- $(OPENROAD) $(ROOT)/flow/final.tcl
 
