@@ -247,52 +247,53 @@ corner, and the slow corner reads a clock edge 1.58 to 1.71 times slower, so
 Results
 ~~~~~~~
 
-Run ``release_1_0`` built the tree as described above. On the
-global-route estimate the sinks arrived from 3.376 to 5.858 ns at ss before
-balancing (7.456 ns in run ``routed_1``), and eleven passes inserted 1,250
-delay chains. On the extracted layout, ``scripts/clock_report.tcl`` read:
+Run ``release_1_2`` built the tree as described above. On the global-route
+estimate the sinks arrived from 3.353 to 4.284 ns at ss before balancing
+(3.427 to 5.963 ns in run ``release_1_1``), and eight passes inserted 978
+delay chains (1,362). On the extracted layout, ``scripts/clock_report.tcl``
+read:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure at ss
-     - Run ``routed_2``
-     - Run ``release_1_0``
+     - Run ``release_1_1``
+     - Run ``release_1_2``
      - Target
    * - core_clk skew
-     - 0.823 ns
-     - 0.925 ns
+     - 0.746 ns
+     - 0.502 ns
      - 0.200 ns
    * - core_clk insertion, latest and mean
-     - 7.477 and 7.128 ns
-     - 5.975 and 5.366 ns
-     - about 3 ns
+     - 5.890 and 5.476 ns
+     - 4.087 and 3.843 ns
+     - 4.0 ns
    * - core_clk port registers from their mean
-     - 0.255 ns
-     - 0.443 ns
+     - 0.262 ns
+     - 0.131 ns
      - 0.300 ns
    * - fab_clk port registers from their mean
-     - 0.354 ns
-     - 0.212 ns
+     - 0.136 ns
+     - 0.100 ns
      - 0.300 ns
    * - Shift-mode port registers from the mean over both trees
-     - 1.051 ns
-     - 0.483 ns
+     - 0.484 ns
+     - 0.202 ns
      - 0.300 ns
+   * - Shift-mode fab_clk tree from the core_clk tree
+     - 0.350 ns
+     - 0.111 ns
+     - 0.200 ns
    * - Clock-pin slew at tt (sign-off clocks check)
-     - 287 ps
-     - 144.8 ps
+     - 146.44 ps
+     - 129.35 ps
      - 150 ps
 
-The tree stage's repair inserted no hold buffer (2,384 in run
-``routed_1``), and the ECO split 17 clock nets by 55 buffers. Run
-``release_1_1`` built the same tree on the frozen outline (14 taps): core_clk
-skew 0.746 ns, insertion 5.890 ns (mean 5.476 ns), core_clk port registers
-within 0.262 ns and fab_clk within 0.136 ns of their mean, the shift-mode
-tree within 0.484 ns, and 146.44 ps of clock-pin slew at tt; the tree stage
-inserted 10 hold buffers and the ECO 69 split buffers in two rounds. The skew and
-insertion targets are missed after three attempts; the run record gives the
-cause and the next step.
+The skew is 0.288 ns at tt and 0.181 ns at ff. The tree stage inserted 234
+hold buffers and the whole flow 377 (1,583 in run ``release_1_1``), and the
+ECO upsized one gate copy and inserted no split buffer. The skew and
+insertion targets are still missed; ``runs/release_1_2.rst`` gives the cause
+and the next step.
 
 Checking the tree
 -----------------

@@ -243,7 +243,9 @@ the plan and the records of run ``release_1_1``.
      - The clock report on the extracted final layout of run
        ``release_1_2``, with the top of the tree measured at the clock tree
        stage
-     - open
+     - open (run ``release_1_2``): the top of the tree takes 2.64 to
+       2.91 ns at the tree stage and the clock report reads 4.087 ns of
+       insertion at ss against 4.0 ns (5.890 ns in run ``release_1_1``)
    * - R2
      - No delay chain is shorter than its clkbuf_2 driver (about 0.30 ns at
        ss), so gaps under 0.27 ns stay open; the 14 taps already spread
@@ -255,7 +257,11 @@ the plan and the records of run ``release_1_1``.
        overshoot
      - The clock tree stage's spread on the global-route estimate, and the
        clock report on the extraction at ss, tt and ff
-     - open
+     - open (run ``release_1_2``): the spread after balancing is 0.38 ns on
+       the tree stage's estimate and 0.527 ns extracted, and the clock report
+       reads 0.502 ns of skew at ss, 0.288 ns at tt and 0.181 ns at ff
+       (0.746, 0.407 and 0.255 ns in run ``release_1_1``); copies that drive
+       one to three registers stay 0.1 ns early
    * - R3
      - An sdlclkp_4 reaches 0.23 ns of output slew at ss at about 42 fF, so
        a 20-flop cluster misses the 150 ps clock-pin slew at tt or makes the
@@ -267,7 +273,10 @@ the plan and the records of run ``release_1_1``.
        and counts its split buffers
      - The sign-off clocks check at tt, the clock report's clock-pin slew
        at ss and ff, and the ECO's count of split buffers (zero expected)
-     - open
+     - closed (run ``release_1_2``): 129.35 ps of clock-pin slew at tt in the
+       sign-off clocks check, 0.222 ns at ss in the clock report, and the
+       ECO upsized one sdlclkp_2 copy and inserted no split buffer (69 in
+       run ``release_1_1``)
    * - R4
      - An ECO that takes its list of changed nets before the antenna loop
        leaves the diodes that the loop adds to routed nets unconnected, and
@@ -279,4 +288,8 @@ the plan and the records of run ``release_1_1``.
        every other net's wires before and after
      - The ECO proof record on the filled database of run ``release_1_1``,
        and the routing, DRC and LVS checks of run ``release_1_2``
-     - open
+     - partly closed: the proof passes (run ``eco_incremental``: 11 changed
+       nets rerouted, 103,437 other nets identical, 5 moved nets listed), and
+       run ``release_1_2`` routed, passed DRC and LVS after three antenna
+       passes and a second round rerouted incrementally; its first round
+       met ``DRT-1231`` on reset pins and routed the whole design

@@ -177,6 +177,14 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - 0 in the router's reports
      - as ``release_1_1``
+   * - ``release_1_2``
+     - ``make signoff`` from a clean checkout with the lock compared, gate copies and an ECO that routes what it changed: SIGNOFF FAIL on slack and electrical
+     - -0.021 ns (sign-off, ss)
+     - -0.023 ns
+     - +0.387 ns at ss, +0.059 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.48%, 530,356 instances with fill; 5 pins over the slew limit
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

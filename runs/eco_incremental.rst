@@ -261,6 +261,21 @@ clock pin moved to a split buffer's net. It found 1,642 changed nets, and the
 router moved 595 others. The changed set now takes only the nets of the pins
 that were reconnected, which gave the 818 above.
 
+In the release build
+--------------------
+
+Run ``release_1_2`` used the stage on its own filled database. Its second
+round and all three antenna passes of the first round routed incrementally
+and clean (182, 119, 8 and 1 nets, 478 to 640 seconds each). Its first
+round, 803 changed nets, stopped twice with ``DRT-1231`` on RESET_B pins of
+rebuffered reset nets; rerouting the pin's own net, and then the nets of
+the cells around it, each moved the error to another reset pin, so the
+stage routed the whole design (54 minutes). A second ECO pass on that
+database met the same error on reset pins of nets that it had not touched.
+The stage therefore routes only what it changed where the router can
+reach every pin among the held wires, and falls back to a full route where
+it cannot; ``runs/release_1_2.rst`` has the log lines.
+
 What was not checked
 --------------------
 

@@ -9,19 +9,24 @@ thresholds, fit limits and counters. The block is one flat level,
 `flagstaff_hf`, on sky130_fd_sc_hd with an approved cell list and the kit's
 SRAM macros, at an 80 MHz core clock.
 
-![Routed layout, run release_1_1](runs/release_1_1.png)
+![Routed layout, run release_1_2](runs/release_1_2.png)
 
-**The design is signed off: SIGNOFF PASS.** Release 1.1 (run `release_1_1`,
-`runs/release_1_1.rst`) was built by `make signoff` from a clean checkout,
-and the sign-off command passed all 28 of its checks on that one database:
-setup (+0.057 ns at ss) and hold (+0.303 ns at ss, +0.052 ns at ff) in both
-modes at every corner, electrical limits, clock-pin slew (146.44 ps at tt),
-the RTL comparison, equivalence, gate-level simulation, crossings, DRC, LVS,
-antennas, the grid, IR drop, power and the frozen outline. One target that
-the command does not measure stays open: the project's clock report reads
-0.746 ns of core_clk skew at ss against 200 ps and 5.89 ns of insertion
-against about 3 ns, after four builds. It stands in `signoff/pending` with
-its figure and cause, and `make signoff` fails on that report alone.
+**Release 1.2 is not signed off; release 1.1 stays the signed-off
+database.** Release 1.2 (run `release_1_2`, `runs/release_1_2.rst`) rebuilt
+the clock tree with one copy of each clock gate per cluster of its registers
+and made the ECO stage route the nets that it changed. `make signoff` from a
+clean clone, with the lock compared, passed 27 of the command's checks and
+failed two by small margins: setup at ss by 0.021 ns on 2 of 31,990
+endpoints, and the slew limit on 5 pins (worst 0.7765 ns against 0.75 ns).
+Both were left by the ECO's second round, and the pass that would have mended
+them needed a full route that did not fit in the session; both stand in
+`signoff/pending`. The clock tree improved on every figure: core_clk skew
+0.502 ns at ss (0.746 ns in release 1.1), insertion 4.087 ns (5.890 ns),
+clock-pin slew 129.35 ps at tt (146.44 ps), and 377 hold buffers (1,583). The
+clock report's skew target of 200 ps and insertion budget of 4.0 ns are still
+missed, and its cause is in `signoff/pending`. The gate copies cost power: the
+clock network takes 36.8 mW of the flow's report against 17.7 mW, and the
+command reads 126.4 mW in all against 107.1 mW.
 
 ## Releases
 
@@ -29,14 +34,16 @@ its figure and cause, and `make signoff` fails on that report alone.
 |---|---|---|---|
 | 1.0 | 88be698 | `runs/release_1_0.rst` | no: electrical slew on 21 pins, outline 1.2 x 0.8 um over, clock skew and insertion |
 | 1.1 | 1444f50 | `runs/release_1_1.rst` | SIGNOFF PASS; the clock report's skew and insertion targets stay open |
+| 1.2 | 91bb400 | `runs/release_1_2.rst` | no: setup 0.021 ns short at ss and 5 pins over the slew limit, left by the ECO; the clock report's skew and insertion targets stay open |
 
-Release 1.1 is the database that `make signoff` built from a clean checkout:
-every stage's inputs are those of commit 1444f50. The run started at
-264df6e and took in the ECO commits before the ECO stage ran; the ECO, final
-stage and sign-off run were run a second time after 99a4da1, as the record
-describes. `make views` rebuilds its GDS, LEF abstract, Liberty models,
-netlist, SPEF and SDC from the checkout alone, and `doc/integration.rst`
-gives what the chip team needs to take them in.
+Release 1.2 is the database that `make signoff` built in a clean clone with
+a link to the locked files beside it: every stage's inputs are those of
+commit 91bb400. The clone started at f02cc01, which holds the same sources
+for synthesis to fill, and took in the ECO commits before and between the
+ECO stage's attempts, as the record describes. Release 1.1 stays buildable
+from commit 1444f50. `make views` rebuilds the GDS, LEF abstract, Liberty
+models, netlist, SPEF and SDC from the checkout alone, and
+`doc/integration.rst` gives what the chip team needs to take them in.
 
 ## RTL freeze
 
@@ -52,30 +59,30 @@ and height to these figures:
 
 ## Targets and measured results
 
-Every figure is from run `release_1_1` (commit 1444f50) unless the row
+Every figure is from run `release_1_2` (commit 91bb400) unless the row
 names another run. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | met: +0.057 ns on the extracted layout | `release_1_1` |
-| Hold | at ss and ff, in both modes | met: +0.303 ns at ss and +0.052 ns at ff in the functional and shift modes | `release_1_1` |
-| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 92,621 instances synthesized | `release_1_1` |
-| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_1` |
-| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_1` |
+| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | missed: -0.021 ns on 2 of 31,990 endpoints on the extracted layout (release 1.1: +0.057 ns) | `release_1_2` |
+| Hold | at ss and ff, in both modes | met: +0.387 ns at ss and +0.059 ns at ff in the functional and shift modes | `release_1_2` |
+| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 92,621 instances synthesized | `release_1_2` |
+| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_2` |
+| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_2` |
 | Throughput | engines times region interval at most 1,800 cycles | 2 x 743 = 1,486 cycles | bench run `workload` |
 | Three-peak 64-sample region | at most 18,000 cycles on one engine | 13,516 cycles | bench run `three_peak` |
-| Starting utilization | 45% after scan replacement and taps | 45.18% (47.82% on the final layout) | `release_1_1` |
-| Clock tree | skew under 200 ps, insertion about 3 ns at ss, port registers within 300 ps | missed: 0.746 ns skew, 5.890 ns insertion; met for the port registers in the functional mode (core_clk 0.262 ns, fab_clk 0.136 ns), missed in the shift mode (0.484 ns) | `release_1_1` |
-| Clock-pin slew | under 150 ps at tt | 146.44 ps | `release_1_1` |
-| Electrical | slew, capacitance and fanout limits | met: worst slew 0.5945 ns at ss against 0.75 ns | `release_1_1` |
-| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (532,199 instances of 133 cells) | `release_1_1` |
-| Full scan | eight chains within two flops | eight chains of 1,737 flops; every chain shifts on the final netlist | `release_1_1` |
-| Testbench | every record and counter against the model | ten runs pass on the RTL and on the final netlist; coverage 99.03% of lines, mutants 30 of 30 and 19 of 20 | `release_1_1` |
-| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_1` |
-| Power | reported on the workload | 107.1 mW at tt | `release_1_1` |
-| Signal layers | met1 to met4 | met1 to met4 | `release_1_1` |
-| DRC, LVS, antennas | clean | clean | `release_1_1` |
+| Starting utilization | 45% after scan replacement and taps | 45.18% (48.48% on the final layout) | `release_1_2` |
+| Clock tree | skew under 200 ps and insertion at most 4.0 ns at ss, port registers within 300 ps | missed: 0.502 ns skew and 4.087 ns insertion (release 1.1: 0.746 and 5.890 ns); met for the port registers in the functional mode (core_clk 0.131 ns, fab_clk 0.100 ns) and in the shift mode (0.202 ns, release 1.1: 0.484 ns), with the fab_clk tree 0.111 ns from the core_clk tree | `release_1_2` |
+| Clock-pin slew | under 150 ps at tt | 129.35 ps | `release_1_2` |
+| Electrical | slew, capacitance and fanout limits | missed: 5 pins over the 0.75 ns slew limit at ss, worst 0.7765 ns | `release_1_2` |
+| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (530,356 instances of 134 cells) | `release_1_2` |
+| Full scan | eight chains within two flops | eight chains of 1,737 flops; every chain shifts on the final netlist | `release_1_2` |
+| Testbench | every record and counter against the model | ten runs pass on the RTL and on the final netlist; coverage 99.03% of lines, mutants 30 of 30 and 19 of 20 | `release_1_2` |
+| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_2` |
+| Power | reported on the workload | 126.4 mW at tt, of which the clock network 36.8 mW in the flow's report (release 1.1: 107.1 and 17.7 mW) | `release_1_2` |
+| Signal layers | met1 to met4 | met1 to met4 | `release_1_2` |
+| DRC, LVS, antennas | clean | clean | `release_1_2` |
 
 ## Running
 
@@ -92,10 +99,10 @@ stitching. On the stitched database it then runs the sign-off tool's early
 checks (constraints, exceptions and taps in both modes), the floorplan and
 scan check, and a four-state simulation of the stitched netlist. Each of the
 project's own checks is also run once on a broken input, where it must fail.
-A run of `.ci/run` on a clean clone of commit 931400e with an empty HOME
-passed in 1,778 s (30 minutes), beside the sign-off run of release 1.1 on
-the same machine (8c04df2: 1,620 s beside an ECO run). CI aims at 20 minutes. What keeps it longer is the flow's
-timing-driven global placement of 145,000 instances, about 23 minutes on 8
+A run of `.ci/run` on a clean clone of commit eb4d923 with an empty HOME,
+beside the locked files, passed in 1,965 s (33 minutes), at a lower priority
+beside the ECO stage of release 1.2. CI aims at 20 minutes. What keeps it
+longer is the flow's timing-driven global placement of 145,000 instances, about 23 minutes on 8
 threads, which the flow through global placement cannot leave out.
 
 `make views` builds the whole layout and the hand-off views: synthesis,
@@ -105,11 +112,16 @@ the final stage, which writes the database, GDS, LEF abstract, a Liberty
 model for each corner, the netlist, the SPEF of each corner and an SDC for
 each mode under `build/flagstaff_hf/6_final.*`. Each stage has a target of
 its own (`synth` to `views`), and a stage is redone when the content of one
-of its inputs changes. From a clean checkout `make signoff` took about 4 hours on 8 threads
-(run `release_1_1`: 1 h 43 min to the filled database, 1 h 46 min in the
-ECO's two rounds, 6 min for the views, 32 min for the sign-off command and
-10 min for the project's checks), most of it in global placement, the clock
-tree's balancing, detailed routing and the ECO's reroutes.
+of its inputs changes. Every stage reads the thread count as part of its
+command, so run the stages of one build folder at one `THREADS`. From a
+clean checkout `make signoff` took about 4 hours on 8 threads (run
+`release_1_2`: 1 h 50 min to the filled database, 1 h 44 min in the ECO,
+6 min for the views, 38 min for the sign-off command and 11 min for the
+project's checks), most of it in global placement, detailed routing and the
+ECO's full route in its first round. `make picture-clock` draws the tree by
+level with the gate copies marked, `make eco-proof` runs the ECO's scripted
+proof on a filled database, and `make clock-power` gives the clock
+network's share of power after a sign-off run.
 
 `make signoff` builds the layout, runs the sign-off command on it with
 `--record`, and then runs the project's own checks of the final layout: the
