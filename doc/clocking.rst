@@ -237,8 +237,9 @@ global route stage's design repair, with its slew and capacitance margins.
 
 The ECO stage measures every register clock pin on the extracted layout.
 Where a pin's slew is over 0.23 ns at the slow corner, it upsizes the
-sdlclkp_2 copy that drives the pin to an sdlclkp_4. Where the driver is
-already an sdlclkp_4, or no gate, the loads of the net are split into groups
+gate copy or clkbuf that drives the pin by one size (an sdlclkp_2 to an
+sdlclkp_4, a clkbuf_4 to a clkbuf_8), after the round's timing repair. Where
+the driver is already the largest of its kind, the loads of the net are split into groups
 within 80 by 80 um, each behind a clkbuf_8 (up to 14 loads) or a clkbuf_16,
 and the stage counts these split buffers. The limit is 150 ps at the typical
 corner, and the slow corner reads a clock edge 1.58 to 1.71 times slower, so
