@@ -496,7 +496,11 @@ What is left
   registers, the segmenter and the solver) get no access point while the
   wires around them are held, also on nets that the change did not touch,
   and freeing the nets of the cells around one pin moved the error to the
-  next. Which wires block them was not found.
+  next. All three pins that failed are RESET_B of sdfrtp_2 flops, a met1
+  pin of a 3.7 by 0.23 um strip with a 0.34 um stub at the cell's lower
+  rail; two of the three flops stand in one column at x = 1,680.38 um
+  (``channel_state.channel[10].control[9]`` and ``solver.prepare_q``).
+  Which wires block them was not found.
 - The clock report's skew (0.502 ns at ss) and insertion (4.087 ns) stay
   open. The next step is where the spread sits: copies that drive one to
   three registers arrive 0.1 ns early under cluster buffers shared with
