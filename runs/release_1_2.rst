@@ -500,7 +500,12 @@ What is left
   pin of a 3.7 by 0.23 um strip with a 0.34 um stub at the cell's lower
   rail; two of the three flops stand in one column at x = 1,680.38 um
   (``channel_state.channel[10].control[9]`` and ``solver.prepare_q``).
-  Which wires block them was not found.
+  A small case repeats it: on the ECO database, taking the wire off the
+  reset net ``net13730`` alone and routing it again in a fresh session
+  stopped with ``DRT-1231`` on ``solver.prepare_q/RESET_B``, a pin of
+  ``net13677``, which the case did not touch, and ``-min_access_points 8``
+  stopped the same way (``runs/eco/reset_pin_case.tcl``). Which wires block
+  them was not found.
 - The clock report's skew (0.502 ns at ss) and insertion (4.087 ns) stay
   open. The next step is where the spread sits: copies that drive one to
   three registers arrive 0.1 ns early under cluster buffers shared with

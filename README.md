@@ -24,7 +24,7 @@ them needed a full route that did not fit in the session; both stand in
 0.502 ns at ss (0.746 ns in release 1.1), insertion 4.087 ns (5.890 ns),
 clock-pin slew 129.35 ps at tt (146.44 ps), and 377 hold buffers (1,583). The
 clock report's skew target of 200 ps and insertion budget of 4.0 ns are still
-missed, and its cause is in `signoff/pending`. The gate copies cost power: the
+missed, and their cause is in `signoff/pending`. The gate copies cost power: the
 clock network takes 36.8 mW of the flow's report against 17.7 mW, and the
 command reads 126.4 mW in all against 107.1 mW.
 
