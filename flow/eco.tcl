@@ -340,9 +340,11 @@ proc route_changes { nets step { guides 1 } } {
   # with violations that it cannot clear. In run release_1_2 the first round stopped twice on
   # reset pins and then ended with 4,525 shorts against held wires after 64 iterations, where a
   # clean change converges in five. A pin without access gets its own and its neighbours' nets
-  # rerouted once, an incremental route stops after 20 iterations, and after a second DRT-1231
-  # or with violations left, the whole design is routed again as the stage did before:
-  # pin_access inside the incremental global route takes every wire off.
+  # rerouted, an incremental route stops after 20 iterations, and after four such retries or
+  # with violations left, the whole design is routed again as the stage did before:
+  # pin_access inside the incremental global route takes every wire off. In run release_1_2 the
+  # second DRT-1231 came on another pin, and the full route that followed took 50 minutes, where
+  # a retry costs about 5.
   set drc_report $::env(REPORTS_DIR)/6_4_route_drc_$step.rpt
   set full 0
   for { set attempt 1 } { 1 } { incr attempt } {
@@ -366,8 +368,8 @@ proc route_changes { nets step { guides 1 } } {
     if { [llength $pins] == 0 || $full } {
       fail "detailed route: $message"
     }
-    if { $attempt > 1 } {
-      puts "eco: $step, DRT-1231 again after the retry, so the whole design is routed again"
+    if { $attempt > 4 } {
+      puts "eco: $step, DRT-1231 again after four retries, so the whole design is routed again"
       route_in_full $step
       set full 1
       continue
@@ -542,10 +544,13 @@ proc mend_clock_nets { clock_nets } {
 proc repair_round { round clock_nets } {
   set snapshot [placement_snapshot]
 
-  # Repair with the margins of the global-route stage on slew and capacitance, since a pin within
-  # a few picoseconds of its limit after one round can end over it after the reroute
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -repair_tns 100
+  # Repair with margins, since the reroute of what a round changes moves its figures
+  # In run release_1_2, repair_design with a 20% slew margin left 13 pins over the limit after
+  # round 1 and 5 after round 2 (0.78 ns at worst), so the margin is 30%. The setup repair had no
+  # margin and reported no violation once repair_design had resized the paths; round 1 then
+  # ended at +0.012 ns and round 2's reroute took it to -0.018 ns. A 0.05 ns margin covers that.
+  repair_design -slew_margin 30 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
   # The reroute moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns, the slow
   # corner went from +0.005 to -0.007 ns in run routed_1.
   repair_timing -hold -hold_margin 0.05
@@ -594,11 +599,11 @@ if { [info exists ::env(ECO_CHANGE)] } {
   exit 0
 }
 
-# Repair in rounds until the extracted database passes, at most two rounds
+# Repair in rounds until the extracted database passes, at most three rounds
 # Each round extracts the database, repairs it, legalizes the new and resized cells and routes
 # the nets that changed. The round after the last repair only measures.
 set stage_start [clock seconds]
-set max_rounds 2
+set max_rounds 3
 set ::hold_count 0
 set round 0
 set round_odb $::env(IN_ODB)
