@@ -295,6 +295,44 @@ proc drc_count { report } {
   return $violations
 }
 
+# Nets whose set or reset pin crosses a boundary of the router's first-iteration workers
+# DRT-1231 in the ECO comes from the worker that holds part of a pin and none of its access
+# points: with the net's wire held, the worker takes the pin as one of the net's terminals and
+# finds no access point inside its box. The first iteration cuts the die into squares of seven
+# GCells from the grid's origin (48.3 um here). Every pin that stopped an ECO route in run
+# release_1_2 and in the trials before it was the RESET_B strip of an sdfrtp_2 (met1, 6.445 to
+# 10.175 um into the cell, its access points at the left end) with a boundary 10.12 um into the
+# cell, a 55 nm sliver beyond it. Rerouting such a net from its guide clears it, as the retry
+# below showed, so the stage reroutes every net with a set or reset pin across a boundary.
+proc access_risk_nets {} {
+  set block [ord::get_db_block]
+  set xs [[$block getGCellGrid] getGridX]
+  set ys [[$block getGCellGrid] getGridY]
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set size_x [expr { 7 * ([lindex $xs 1] - $x0) }]
+  set size_y [expr { 7 * ([lindex $ys 1] - $y0) }]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach term {RESET_B SET_B} {
+      set iterm [$inst findITerm $term]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      set box [$iterm getBBox]
+      if { ([$box xMin] - $x0) / $size_x != ([$box xMax] - $x0) / $size_x
+           || ([$box yMin] - $y0) / $size_y != ([$box yMax] - $y0) / $size_y } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 # Give every net a new guide, with no wire kept
 proc route_in_full { step } {
   global_route -start_incremental
@@ -311,6 +349,11 @@ proc route_in_full { step } {
 proc route_changes { nets step { guides 1 } } {
   set block [ord::get_db_block]
   set start [clock seconds]
+  set changed [dict size $nets]
+  dict for {name net} [access_risk_nets] {
+    dict set nets $name $net
+  }
+  puts "eco: $step, $changed changed nets and [expr { [dict size $nets] - $changed }] other nets with a set or reset pin across a worker boundary to reroute"
   dict for {name net} $nets {
     set wire [$net getWire]
     if { $wire != "NULL" } {
@@ -318,7 +361,6 @@ proc route_changes { nets step { guides 1 } } {
     }
     dict set ::rerouted_nets $name 1
   }
-  puts "eco: $step, [dict size $nets] changed nets to reroute"
   set kept [wire_signatures]
 
   set_routing_layers -signal met1-met4 -clock met3-met4
