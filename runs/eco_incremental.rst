@@ -276,6 +276,88 @@ The stage therefore routes only what it changed where the router can
 reach every pin among the held wires, and falls back to a full route where
 it cannot; ``runs/release_1_2.rst`` has the log lines.
 
+The cause of DRT-1231
+---------------------
+
+Every pin that stopped an ECO route in run ``release_1_2`` and in
+``runs/eco/reset_pin_case.tcl`` was the RESET_B pin of an sdfrtp_2 flop:
+``u_config_regs/channel[23].word[18]``, ``u_segmenter/channel_state.channel[10].control[9]``
+and ``gen_engine[0].u_engine/solver.prepare_q``. Run ``eco_boundary`` (below)
+looked at them on the filled database of ``release_1_2``:
+
+- The two cells of the stage's own stops had no new or moved neighbour: the
+  cells within 3 um were the same in the filled and in the ECO database of
+  ``release_1_2``, and each pin kept its one preferred access point,
+  6.67 um into the cell on met1. (Read with a scratch query, not kept.)
+- ``runs/eco/pin_access_held.tcl`` runs the router's pin access in a fresh
+  session with every signal wire held, and again with every wire taken off.
+  Both times the same pins were left without a preferred access point, so
+  the held wires do not take access points away, and a fresh session
+  finds the first route's access points again.
+- The router raises DRT-1231 while it sets up one worker (a square of the die
+  that it routes at a time), for a pin of one of the worker's nets of which
+  no access point lies inside the worker's box. In the first iteration the
+  workers are squares of seven GCells, 48.3 um here, from the grid's origin.
+  The RESET_B pin of sdfrtp_2 is a met1 strip from 6.445 to 10.175 um into
+  the cell, and its access points lie at the left end. In all three cells a
+  worker boundary runs 10.12 um into the cell, so the next worker holds
+  55 nm of the pin and none of its access points. While the net's wire is
+  held, that worker takes the pin as one of the net's terminals and stops;
+  when the net has no wire, the router starts it from its guide, and the pin
+  is routed where its access point is. That fits what ``release_1_2`` saw:
+  taking the pin's own net off got past each pin, only to stop on the next
+  one, and no change near the pin was needed.
+
+``runs/eco/boundary_pins.tcl`` lists every pin whose shape crosses such a
+boundary away from its preferred access point: 11,061 on the filled database
+of ``release_1_2``, among them 217 RESET_B pins of sdfrtp_2, 5 of sdfrtp_4,
+21 SET_B pins of sdfstp_2 and 1 of sdfstp_4, on 123 nets. The three pins
+above are among them, each with the boundary 10.12 um into the cell. The other
+pins that cross a boundary have access points on both sides, or did not stop
+a route; the set and reset strips are the only ones that did.
+
+The stage now takes the wires off every net with a set or reset pin across a
+first-iteration boundary before each route (``access_risk_nets`` in
+``flow/eco.tcl``, 120 to 123 nets here), so that the router starts them from
+their guides. A DRT-1231 that still comes frees the pin's net and its
+neighbours' nets, up to four times, before the stage routes the whole design.
+``runs/eco/reset_pin_case.tcl`` with ``CASE_RISK=1`` repeats the case with
+the same rule.
+
+Run eco_boundary
+----------------
+
+The stage at commit 74c3b74 ran on the filled database of ``release_1_2``
+(``make eco`` in that build's clone, 8 threads, beside the clock-tree and
+routing stages of the next release build). Its repair now keeps a 0.05 ns
+setup margin and a 30% slew margin, and it may take three rounds.
+
+.. code-block:: text
+
+   eco: after round 0, setup -0.248 ns, hold 0.062 ns, 25 slew and 0 capacitance violations, 0 antenna nets, 1 clock nets with slow register pins
+   eco: 1, 3131 changed nets and 120 other nets with a set or reset pin across a worker boundary to reroute
+   eco: 1 routed in 897 s, 3251 nets rerouted, 99399 of 101290 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: 1_antenna_1 routed in 510 s, 178 nets rerouted, 103715 of 104092 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: 1_antenna_2 routed in 407 s, 127 nets rerouted, 104414 of 104475 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: after round 1, setup 0.065 ns, hold 0.063 ns, 35 slew and 0 capacitance violations, 0 antenna nets, 1 clock nets with slow register pins
+   eco: 2, 404 changed nets and 123 other nets with a set or reset pin across a worker boundary to reroute
+   eco: 2 routed in 508 s, 527 nets rerouted, 103159 of 103728 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: 2_antenna_1 routed in 375 s, 130 nets rerouted, 104410 of 104471 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: after round 2, setup 0.033 ns, hold 0.063 ns, 0 slew and 0 capacitance violations, 0 antenna nets, 0 clock nets with slow register pins
+   eco: 3496 changed nets rerouted and 3568 other nets moved by the router in 2 rounds, listed in .../reports
+   eco: stage took 58.3 minutes before the timing report
+
+No route stopped with ``DRT-1231``, and none went to the full route. The
+stage took 58 minutes (``release_1_2``: 104, with a full route in round 1).
+The margin made round 1 change 3,131 nets, against 803 without it, and its
+reroute left 35 pins over the slew limit, up to 0.98 ns. Those nets had been
+repaired on the placement estimate, and their routed wires came out far
+longer: the buf_4 ``load_slew18896`` drives 0.21 pF of wire to three gate
+copies within 150 um of it. Round 2 repaired them on the extraction, and the
+extraction after it passed every check of the stage. Rerouting the 123 set
+and reset nets costs each route a few minutes: the second antenna pass had 4
+changed nets and started from 1,348 violations.
+
 What was not checked
 --------------------
 
@@ -290,9 +372,13 @@ What was not checked
   incremental global route also knows nothing of the routed nets (its
   congestion report showed a demand of 6 against 1,690,977 tracks), so new
   guides ignore congestion.
-- The cell that blocked the ``DRT-1231`` pins of run ``backend_route`` was
-  not found. If that error comes back on a changed net, taking its wire off
-  again does not help, and the stage stops after three attempts.
+- The ``DRT-1231`` pins of run ``backend_route`` (SET_B and RESET_B of
+  registers) were not looked at again, since that database was not kept; they
+  are of the kinds that ``access_risk_nets`` covers. Pins of other kinds
+  that cross a worker boundary did not stop a route here, and the stage does
+  not free them ahead of time.
+- The boundary is the first iteration's. Later iterations shift the
+  workers, and no pin stopped there.
 - The proof's DRC figures are the router's reports and OpenROAD's
   ``check_drc``. The sign-off decks were not run on the proof's database;
   the release build runs them on its own ECO database.
