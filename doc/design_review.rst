@@ -241,11 +241,12 @@ the plan and the records of run ``release_1_1``.
        the tree in :doc:`clocking`; trunk and H-tree stages of 700 um; the
        clock report's limit follows the plan
      - The clock report on the extracted final layout of run
-       ``release_1_2``, with the top of the tree measured at the clock tree
-       stage
-     - open (run ``release_1_2``): the top of the tree takes 2.64 to
+       ``release_1_2b``, with the top of the tree measured at the clock tree
+       stage of run ``release_1_2`` (the same tree)
+     - open (run ``release_1_2b``): the top of the tree takes 2.64 to
        2.91 ns at the tree stage and the clock report reads 4.087 ns of
-       insertion at ss against 4.0 ns (5.890 ns in run ``release_1_1``)
+       ``core_clk`` insertion at ss against 4.0 ns (5.890 ns in run
+       ``release_1_1``), and 4.052 ns for ``fab_clk``
    * - R2
      - No delay chain is shorter than its clkbuf_2 driver (about 0.30 ns at
        ss), so gaps under 0.27 ns stay open; the 14 taps already spread
@@ -257,11 +258,12 @@ the plan and the records of run ``release_1_1``.
        overshoot
      - The clock tree stage's spread on the global-route estimate, and the
        clock report on the extraction at ss, tt and ff
-     - open (run ``release_1_2``): the spread after balancing is 0.38 ns on
-       the tree stage's estimate and 0.527 ns extracted, and the clock report
-       reads 0.502 ns of skew at ss, 0.288 ns at tt and 0.181 ns at ff
-       (0.746, 0.407 and 0.255 ns in run ``release_1_1``); copies that drive
-       one to three registers stay 0.1 ns early
+     - open (run ``release_1_2b``): the spread after balancing is 0.38 ns on
+       the tree stage's estimate and 0.527 ns extracted (run
+       ``release_1_2``, the same tree), and the clock report reads 0.499 ns
+       of skew at ss, 0.279 ns at tt and 0.173 ns at ff (0.746, 0.407 and
+       0.255 ns in run ``release_1_1``), and 0.201 ns for ``fab_clk`` at
+       ss; copies that drive one to three registers stay 0.1 ns early
    * - R3
      - An sdlclkp_4 reaches 0.23 ns of output slew at ss at about 42 fF, so
        a 20-flop cluster misses the 150 ps clock-pin slew at tt or makes the
@@ -273,10 +275,11 @@ the plan and the records of run ``release_1_1``.
        and counts its split buffers
      - The sign-off clocks check at tt, the clock report's clock-pin slew
        at ss and ff, and the ECO's count of split buffers (zero expected)
-     - closed (run ``release_1_2``): 129.35 ps of clock-pin slew at tt in the
-       sign-off clocks check, 0.222 ns at ss in the clock report, and the
-       ECO upsized one sdlclkp_2 copy and inserted no split buffer (69 in
-       run ``release_1_1``)
+     - closed (runs ``release_1_2`` and ``release_1_2b``): 129.35 and
+       130.57 ps of clock-pin slew at tt in the sign-off clocks check, 0.222
+       and 0.223 ns at ss in the clock report; the ECO upsized one and two
+       sdlclkp_2 gates or copies and inserted no split buffer (69 in run
+       ``release_1_1``)
    * - R4
      - An ECO that takes its list of changed nets before the antenna loop
        leaves the diodes that the loop adds to routed nets unconnected, and
@@ -287,9 +290,16 @@ the plan and the records of run ``release_1_1``.
        connects cells, and the proof includes an antenna repair and compares
        every other net's wires before and after
      - The ECO proof record on the filled database of run ``release_1_1``,
-       and the routing, DRC and LVS checks of run ``release_1_2``
-     - partly closed: the proof passes (run ``eco_incremental``: 11 changed
-       nets rerouted, 103,437 other nets identical, 5 moved nets listed), and
-       run ``release_1_2`` routed, passed DRC and LVS after three antenna
-       passes and a second round rerouted incrementally; its first round
-       met ``DRT-1231`` on reset pins and routed the whole design
+       and the routing, DRC and LVS checks of runs ``release_1_2`` and
+       ``release_1_2b``
+     - closed (run ``release_1_2b``): the proof passes (run
+       ``eco_incremental``: 11 changed nets rerouted, 103,437 other nets
+       identical, 5 moved nets listed), and run ``release_1_2b`` rebuilt the
+       set of changed nets after each of its two rounds and three antenna
+       passes, routed every one of them incrementally, and passed the
+       sign-off routing, antenna, DRC and LVS checks. In run ``release_1_2``
+       the first round had met ``DRT-1231`` on reset pins and routed the
+       whole design; the cause (a worker boundary across the pin) is in
+       ``runs/eco_incremental.rst``. The proof has not been run again with
+       the stage's new rule that frees set and reset nets before each
+       route

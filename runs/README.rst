@@ -185,6 +185,22 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - 0
      - 48.48%, 530,356 instances with fill; 5 pins over the slew limit
+   * - ``eco_boundary``
+     - ECO stage on the filled database of ``release_1_2``, with setup and slew margins and the set and reset nets across router worker boundaries freed before each route
+     - +0.033 ns (the stage's extraction)
+     - 0
+     - +0.063 ns (the stage's extraction, worse corner)
+     - 0
+     - 0
+     - 48.55%, 530,089 instances with fill; sign-off failed only on the two pending rows it made obsolete
+   * - ``release_1_2b``
+     - ``make signoff`` from a clean checkout with the lock compared, the ECO of ``eco_boundary``: SIGNOFF PASS
+     - +0.033 ns (sign-off, ss)
+     - 0
+     - +0.396 ns at ss, +0.063 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.55%, 530,089 instances with fill
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

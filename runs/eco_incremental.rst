@@ -276,6 +276,14 @@ The stage therefore routes only what it changed where the router can
 reach every pin among the held wires, and falls back to a full route where
 it cannot; ``runs/release_1_2.rst`` has the log lines.
 
+Run ``release_1_2b`` rebuilt release 1.2 with the stage of commit 74c3b74,
+which frees the set and reset nets across worker boundaries before each
+route. Its ECO repeated ``eco_boundary`` line for line (the same filled
+database and thread count): two rounds and three antenna passes, every route
+incremental, no ``DRT-1231``, 55 minutes before the timing report, and the
+sign-off command passed its routing, antenna, DRC and LVS checks on the
+result (``runs/release_1_2b.rst``).
+
 The cause of DRT-1231
 ---------------------
 
@@ -291,9 +299,15 @@ looked at them on the filled database of ``release_1_2``:
   6.67 um into the cell on met1. (Read with a scratch query, not kept.)
 - ``runs/eco/pin_access_held.tcl`` runs the router's pin access in a fresh
   session with every signal wire held, and again with every wire taken off.
-  Both times the same pins were left without a preferred access point, so
-  the held wires do not take access points away, and a fresh session
-  finds the first route's access points again.
+  Both times no cell pin was left without a preferred access point (the 542
+  SRAM pins had none in either session), so the held wires do not take
+  access points away:
+
+  .. code-block:: text
+
+     pin_access_held: wires on, 0 cell pins and 542 macro pins without a preferred access point
+     pin_access_held: wires off, 0 cell pins and 542 macro pins without a preferred access point
+
 - The router raises DRT-1231 while it sets up one worker (a square of the die
   that it routes at a time), for a pin of one of the worker's nets of which
   no access point lies inside the worker's box. In the first iteration the
@@ -322,7 +336,21 @@ first-iteration boundary before each route (``access_risk_nets`` in
 their guides. A DRT-1231 that still comes frees the pin's net and its
 neighbours' nets, up to four times, before the stage routes the whole design.
 ``runs/eco/reset_pin_case.tcl`` with ``CASE_RISK=1`` repeats the case with
-the same rule.
+the same rule. On the ECO database of ``release_1_2``, where rerouting
+``net13730`` alone had stopped on ``solver.prepare_q/RESET_B``, it took the
+wires off the 123 nets as well and routed clean (6 threads):
+
+.. code-block:: text
+
+   reset_pin_case: net13730 has 17 pins
+   reset_pin_case: 123 nets with a set or reset pin across a worker boundary taken off as well
+   [INFO DRT-0199]   Number of violations = 1140.
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   reset_pin_case: routed
 
 Run eco_boundary
 ----------------

@@ -1,5 +1,5 @@
 Release 1.2: gate copies at their register clusters, and an ECO that routes what it changed
-==========================================================================================
+===========================================================================================
 
 This run built the block with ``make signoff`` in a clean clone of the
 repository, with an empty ``build/`` folder and a link to the locked files
@@ -505,7 +505,9 @@ What is left
   stopped with ``DRT-1231`` on ``solver.prepare_q/RESET_B``, a pin of
   ``net13677``, which the case did not touch, and ``-min_access_points 8``
   stopped the same way (``runs/eco/reset_pin_case.tcl``). Which wires block
-  them was not found.
+  them was not found here; the cause, a boundary of the router's workers
+  across the pin rather than a wire, was found afterwards and is in
+  ``runs/eco_incremental.rst``.
 - The clock report's skew (0.502 ns at ss) and insertion (4.087 ns) stay
   open. The next step is where the spread sits: copies that drive one to
   three registers arrive 0.1 ns early under cluster buffers shared with

@@ -9,24 +9,27 @@ thresholds, fit limits and counters. The block is one flat level,
 `flagstaff_hf`, on sky130_fd_sc_hd with an approved cell list and the kit's
 SRAM macros, at an 80 MHz core clock.
 
-![Routed layout, run release_1_2](runs/release_1_2.png)
+![Routed layout, run release_1_2b](runs/release_1_2b.png)
 
-**Release 1.2 is not signed off; release 1.1 stays the signed-off
-database.** Release 1.2 (run `release_1_2`, `runs/release_1_2.rst`) rebuilt
-the clock tree with one copy of each clock gate per cluster of its registers
-and made the ECO stage route the nets that it changed. `make signoff` from a
-clean clone, with the lock compared, passed 27 of the command's checks and
-failed two by small margins: setup at ss by 0.021 ns on 2 of 31,990
-endpoints, and the slew limit on 5 pins (worst 0.7765 ns against 0.75 ns).
-Both were left by the ECO's second round, and the pass that would have mended
-them needed a full route that did not fit in the session; both stand in
-`signoff/pending`. The clock tree improved on every figure: core_clk skew
-0.502 ns at ss (0.746 ns in release 1.1), insertion 4.087 ns (5.890 ns),
-clock-pin slew 129.35 ps at tt (146.44 ps), and 377 hold buffers (1,583). The
-clock report's skew target of 200 ps and insertion budget of 4.0 ns are still
-missed, and their cause is in `signoff/pending`. The gate copies cost power: the
-clock network takes 36.8 mW of the flow's report against 17.7 mW, and the
-command reads 126.4 mW in all against 107.1 mW.
+**Release 1.2 is signed off** (run `release_1_2b`, `runs/release_1_2b.rst`):
+`make signoff` from a clean clone, with the lock compared, gave SIGNOFF PASS
+(29 checks), and every project check passed but the clock report. The release
+copies each clock gate at its register clusters and routes in its ECO only
+the nets that each step changed. The first build of release 1.2 (run
+`release_1_2`) missed setup by 0.021 ns and the slew limit on 5 pins, both
+left by its ECO; the second changed only the ECO stage, which now repairs
+with a 0.05 ns setup margin and a 30% slew margin in up to three rounds, and
+frees ahead of each route the set and reset nets whose pins cross a
+boundary of the router's workers, the cause of the `DRT-1231` stops. Its
+ECO took 55 minutes with every route incremental, against 1 h 44 min, and
+ended at +0.033 ns of setup with no slew violation. Against release 1.1, the
+clock tree improved every figure: core_clk skew 0.499 ns at ss (0.746 ns),
+insertion 4.087 ns (5.890 ns), clock-pin slew 130.57 ps at tt (146.44 ps),
+and 377 hold buffers (1,583). The clock report's skew target of 200 ps and
+insertion budget of 4.0 ns are still missed, now also by 1 ps on the fab_clk
+skew at ss; their cause is in `signoff/pending`. The gate copies cost power:
+the clock network takes 36.8 mW of the flow's report against 17.7 mW, and
+the command reads 126.5 mW in all against 107.1 mW.
 
 ## Releases
 
@@ -34,14 +37,17 @@ command reads 126.4 mW in all against 107.1 mW.
 |---|---|---|---|
 | 1.0 | 88be698 | `runs/release_1_0.rst` | no: electrical slew on 21 pins, outline 1.2 x 0.8 um over, clock skew and insertion |
 | 1.1 | 1444f50 | `runs/release_1_1.rst` | SIGNOFF PASS; the clock report's skew and insertion targets stay open |
-| 1.2 | 91bb400 | `runs/release_1_2.rst` | no: setup 0.021 ns short at ss and 5 pins over the slew limit, left by the ECO; the clock report's skew and insertion targets stay open |
+| 1.2, first build | 91bb400 | `runs/release_1_2.rst` | no: setup 0.021 ns short at ss and 5 pins over the slew limit, left by the ECO; the clock report's skew and insertion targets stay open |
+| 1.2 | d870d24 | `runs/release_1_2b.rst` | SIGNOFF PASS; the clock report's skew and insertion targets stay open |
 
 Release 1.2 is the database that `make signoff` built in a clean clone with
-a link to the locked files beside it: every stage's inputs are those of
-commit 91bb400. The clone started at f02cc01, which holds the same sources
-for synthesis to fill, and took in the ECO commits before and between the
-ECO stage's attempts, as the record describes. Release 1.1 stays buildable
-from commit 1444f50. `make views` rebuilds the GDS, LEF abstract, Liberty
+a link to the locked files beside it (run `release_1_2b`): every stage's
+inputs are those of commit d870d24. The clone started at 53fc259, which holds
+the same sources for synthesis to fill, and took in the ECO commit 74c3b74
+before the ECO stage and d870d24, which changed only `signoff/pending` and
+records, before the sign-off command, as the record describes. The first
+build of release 1.2 stays buildable from 91bb400, and release 1.1 from
+commit 1444f50. `make views` rebuilds the GDS, LEF abstract, Liberty
 models, netlist, SPEF and SDC from the checkout alone, and
 `doc/integration.rst` gives what the chip team needs to take them in.
 
@@ -55,34 +61,34 @@ and height to these figures:
 |---|---|
 | Die | 2,837.10 x 1,891.40 um (5.366 mm2) |
 | Core | 2,816.58 x 1,868.64 um, from (10.12, 10.88) |
-| Starting utilization | 45.13% after scan replacement and taps with the frozen RTL; 45.16% with one gate level (on the 2,838.30 x 1,892.20 um die of run `release_1_0`); 45.18% on the frozen die (run `release_1_1`) |
+| Starting utilization | 45% after scan replacement and taps | 45.18% (48.55% on the final layout) | `release_1_2b` |
 
 ## Targets and measured results
 
-Every figure is from run `release_1_2` (commit 91bb400) unless the row
+Every figure is from run `release_1_2b` (commit d870d24) unless the row
 names another run. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | missed: -0.021 ns on 2 of 31,990 endpoints on the extracted layout (release 1.1: +0.057 ns) | `release_1_2` |
-| Hold | at ss and ff, in both modes | met: +0.387 ns at ss and +0.059 ns at ff in the functional and shift modes | `release_1_2` |
-| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 92,621 instances synthesized | `release_1_2` |
-| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_2` |
-| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_2` |
+| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | met: +0.033 ns on the extracted layout (release 1.1: +0.057 ns; first build of 1.2: -0.021 ns) | `release_1_2b` |
+| Hold | at ss and ff, in both modes | met: +0.396 ns at ss and +0.063 ns at ff in the functional and shift modes | `release_1_2b` |
+| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 92,621 instances synthesized | `release_1_2b` |
+| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_2b` |
+| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_2b` |
 | Throughput | engines times region interval at most 1,800 cycles | 2 x 743 = 1,486 cycles | bench run `workload` |
 | Three-peak 64-sample region | at most 18,000 cycles on one engine | 13,516 cycles | bench run `three_peak` |
-| Starting utilization | 45% after scan replacement and taps | 45.18% (48.48% on the final layout) | `release_1_2` |
-| Clock tree | skew under 200 ps and insertion at most 4.0 ns at ss, port registers within 300 ps | missed: 0.502 ns skew and 4.087 ns insertion (release 1.1: 0.746 and 5.890 ns); met for the port registers in the functional mode (core_clk 0.131 ns, fab_clk 0.100 ns) and in the shift mode (0.202 ns, release 1.1: 0.484 ns), with the fab_clk tree 0.111 ns from the core_clk tree | `release_1_2` |
-| Clock-pin slew | under 150 ps at tt | 129.35 ps | `release_1_2` |
-| Electrical | slew, capacitance and fanout limits | missed: 5 pins over the 0.75 ns slew limit at ss, worst 0.7765 ns | `release_1_2` |
-| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (530,356 instances of 134 cells) | `release_1_2` |
-| Full scan | eight chains within two flops | eight chains of 1,737 flops; every chain shifts on the final netlist | `release_1_2` |
-| Testbench | every record and counter against the model | ten runs pass on the RTL and on the final netlist; coverage 99.03% of lines, mutants 30 of 30 and 19 of 20 | `release_1_2` |
-| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_2` |
-| Power | reported on the workload | 126.4 mW at tt, of which the clock network 36.8 mW in the flow's report (release 1.1: 107.1 and 17.7 mW) | `release_1_2` |
-| Signal layers | met1 to met4 | met1 to met4 | `release_1_2` |
-| DRC, LVS, antennas | clean | clean | `release_1_2` |
+| Starting utilization | 45% after scan replacement and taps | 45.18% (48.55% on the final layout) | `release_1_2b` |
+| Clock tree | skew under 200 ps and insertion at most 4.0 ns at ss, port registers within 300 ps | missed: core_clk 0.499 ns skew and 4.087 ns insertion (release 1.1: 0.746 and 5.890 ns), fab_clk 0.201 ns skew (1 ps over) and 4.052 ns insertion; met for the port registers in the functional mode (core_clk 0.116 ns, fab_clk 0.100 ns) and in the shift mode (0.207 ns, release 1.1: 0.484 ns), with the fab_clk tree 0.114 ns from the core_clk tree | `release_1_2b` |
+| Clock-pin slew | under 150 ps at tt | 130.57 ps | `release_1_2b` |
+| Electrical | slew, capacitance and fanout limits | met: no pin over, worst slew 0.525 ns at ss (first build of 1.2: 5 pins over, 0.7765 ns) | `release_1_2b` |
+| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (530,089 instances of 138 cells) | `release_1_2b` |
+| Full scan | eight chains within two flops | eight chains of 1,737 flops; every chain shifts on the final netlist | `release_1_2b` |
+| Testbench | every record and counter against the model | ten runs pass on the RTL and on the final netlist; coverage 99.03% of lines, mutants 30 of 30 and 19 of 20 | `release_1_2b` |
+| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_2b` |
+| Power | reported on the workload | 126.5 mW at tt, of which the clock network 36.8 mW in the flow's report (release 1.1: 107.1 and 17.7 mW) | `release_1_2b` |
+| Signal layers | met1 to met4 | met1 to met4 | `release_1_2b` |
+| DRC, LVS, antennas | clean | clean | `release_1_2b` |
 
 ## Running
 
@@ -114,11 +120,11 @@ each mode under `build/flagstaff_hf/6_final.*`. Each stage has a target of
 its own (`synth` to `views`), and a stage is redone when the content of one
 of its inputs changes. Every stage reads the thread count as part of its
 command, so run the stages of one build folder at one `THREADS`. From a
-clean checkout `make signoff` took about 4 hours on 8 threads (run
-`release_1_2`: 1 h 50 min to the filled database, 1 h 44 min in the ECO,
-6 min for the views, 38 min for the sign-off command and 11 min for the
+clean checkout `make signoff` took 3 h 27 min on 8 threads (run
+`release_1_2b`: 1 h 45 min to the filled database, 56 min in the ECO,
+5 min for the views, 29 min for the sign-off command and 11 min for the
 project's checks), most of it in global placement, detailed routing and the
-ECO's full route in its first round. `make picture-clock` draws the tree by
+ECO. `make picture-clock` draws the tree by
 level with the gate copies marked, `make eco-proof` runs the ECO's scripted
 proof on a filled database, and `make clock-power` gives the clock
 network's share of power after a sign-off run.
