@@ -300,6 +300,7 @@ the plan and the records of run ``release_1_1``.
        sign-off routing, antenna, DRC and LVS checks. In run ``release_1_2``
        the first round had met ``DRT-1231`` on reset pins and routed the
        whole design; the cause (a worker boundary across the pin) is in
-       ``runs/eco_incremental.rst``. The proof has not been run again with
-       the stage's new rule that frees set and reset nets before each
-       route
+       ``runs/eco_incremental.rst``, where the proof passes again with the
+       stage's new rule that frees set and reset nets before each route
+       (133 nets rerouted, 103,309 other nets identical, 11 moved nets
+       listed)

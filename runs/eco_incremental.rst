@@ -352,6 +352,29 @@ wires off the 123 nets as well and routed clean (6 threads):
    [INFO DRT-0199]   Number of violations = 0.
    reset_pin_case: routed
 
+The proof with the new rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripted proof ran again with the stage of commit 74c3b74 on the same
+filled database of ``release_1_1`` (a frozen copy of the sources, 8
+threads). The router now also reroutes the 122 set and reset nets, and the
+comparison counts them among the listed nets:
+
+.. code-block:: text
+
+   eco: proof, 10 changed nets and 122 other nets with a set or reset pin across a worker boundary to reroute
+   eco: proof routed in 309 s, 132 nets rerouted, 103310 of 103319 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   eco: proof_antenna_1, 1 changed nets and 122 other nets with a set or reset pin across a worker boundary to reroute
+   eco: proof_antenna_1 routed in 338 s, 123 nets rerouted, 103326 of 103327 other wired nets unchanged, 0 violations, 0 changed nets without wire
+   compare: 133 changed nets and 11 moved nets listed, 142 nets with different wiring
+   compare: 103309 unlisted nets compared, 103309 identical, 0 different
+   compare: PASS
+   proof: 1 diodes, 11 other nets moved by the router, 0 antenna nets, check_drc 81 violations before and 81 after, 0 new, design routed 1, change routed in 12.2 minutes
+   proof: PASS
+
+The change took 12.2 minutes to route, as before (12.4), and 11 other nets
+moved (5 before), all listed.
+
 Run eco_boundary
 ----------------
 
