@@ -105,9 +105,9 @@ stitching. On the stitched database it then runs the sign-off tool's early
 checks (constraints, exceptions and taps in both modes), the floorplan and
 scan check, and a four-state simulation of the stitched netlist. Each of the
 project's own checks is also run once on a broken input, where it must fail.
-A run of `.ci/run` on a clean clone of commit eb4d923 with an empty HOME,
-beside the locked files, passed in 1,965 s (33 minutes), at a lower priority
-beside the ECO stage of release 1.2. CI aims at 20 minutes. What keeps it
+A run of `.ci/run` on a clean clone of commit 8d18a39 with an empty HOME,
+beside the locked files, passed in 1,664 s (28 minutes), beside the ECO
+proof on 8 threads. CI aims at 20 minutes. What keeps it
 longer is the flow's timing-driven global placement of 145,000 instances, about 23 minutes on 8
 threads, which the flow through global placement cannot leave out.
 
