@@ -61,7 +61,7 @@ and height to these figures:
 |---|---|
 | Die | 2,837.10 x 1,891.40 um (5.366 mm2) |
 | Core | 2,816.58 x 1,868.64 um, from (10.12, 10.88) |
-| Starting utilization | 45% after scan replacement and taps | 45.18% (48.55% on the final layout) | `release_1_2b` |
+| Starting utilization | 45.13% after scan replacement and taps with the frozen RTL; 45.16% with one gate level (on the 2,838.30 x 1,892.20 um die of run `release_1_0`); 45.18% on the frozen die (run `release_1_1`) |
 
 ## Targets and measured results
 
