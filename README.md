@@ -14,13 +14,14 @@ SRAM macros, at an 80 MHz core clock.
 **Release 1.2 is signed off** (run `release_1_2b`, `runs/release_1_2b.rst`):
 `make signoff` from a clean clone, with the lock compared, gave SIGNOFF PASS
 (29 checks), and every project check passed but the clock report. The release
-copies each clock gate at its register clusters and routes in its ECO only
-the nets that each step changed. The first build of release 1.2 (run
-`release_1_2`) missed setup by 0.021 ns and the slew limit on 5 pins, both
-left by its ECO; the second changed only the ECO stage, which now repairs
-with a 0.05 ns setup margin and a 30% slew margin in up to three rounds, and
-frees ahead of each route the set and reset nets whose pins cross a
-boundary of the router's workers, the cause of the `DRT-1231` stops. Its
+copies each clock gate at its register clusters, and its ECO reroutes the
+nets that each step changed and keeps every other wire where the router
+can. The first build of release 1.2 (run `release_1_2`) missed setup by
+0.021 ns and the slew limit on 5 pins, both left by its ECO; the second
+changed only the ECO stage, which now repairs with a 0.05 ns setup margin
+and a 30% slew margin in up to three rounds, and also reroutes, before each
+route, the 120 to 123 set and reset nets whose pins cross a boundary of the
+router's workers, the cause of the `DRT-1231` stops. Its
 ECO took 55 minutes with every route incremental, against 1 h 44 min, and
 ended at +0.033 ns of setup with no slew violation. Against release 1.1, the
 clock tree improved every figure: core_clk skew 0.499 ns at ss (0.746 ns),
