@@ -95,11 +95,13 @@ def jacobian(z_value, amplitude):
 
 
 def accumulate(scaled, params):
-    """Normal equations of one iteration: lower triangle of the augmented matrix."""
+    """Normal equations of one iteration: lower triangle of the augmented matrix,
+    and the sum of squared residuals in 2^-2 of the squared scaled residual."""
     peaks = len(params)
     size = 3 * peaks + 1
     product_shift = 13 + ACCUMULATOR_DROP_BITS
     matrix = [[0] * size for _ in range(size)]
+    sum_squares = 0
     z_start = [-((center * width) >> 9) for _, center, width in params]
     for time, sample in enumerate(scaled):
         vector = []
@@ -108,12 +110,14 @@ def accumulate(scaled, params):
             columns, model_value = jacobian(z_start[peak] + time * width, amplitude)
             vector.extend(columns)
             model_sum += model_value
-        vector.append(max(-32767, min(32767, sample - model_sum)))
+        residual = max(-32767, min(32767, sample - model_sum))
+        vector.append(residual)
+        sum_squares += (residual * residual) >> 2
         for row in range(size):
             for column in range(row + 1):
                 product = (vector[row] * vector[column]) >> product_shift
                 matrix[row][column] = wrap(matrix[row][column] + (product << ACCUMULATOR_DROP_BITS), 24)
-    return matrix
+    return matrix, sum_squares
 
 
 def reciprocal_sqrt(pivot):
@@ -169,7 +173,7 @@ def solve(matrix):
 
 def quality(sum_squares, exponent, degrees):
     """Mean squared residual per degree of freedom in units of 16 counts squared."""
-    numerator = shift(max(sum_squares, 0), 11 - 2 * exponent)
+    numerator = sum_squares >> (2 * exponent)
     return min(divide(numerator, max(degrees, 1)), 255)
 
 
@@ -192,7 +196,7 @@ def seed_hits(seeds, not_converged=False):
 def iterate(scaled, params, step_limit):
     """One Gauss-Newton iteration: (new params, converged, sum of squares) or None."""
     length = len(scaled)
-    matrix = accumulate(scaled, params)
+    matrix, sum_squares = accumulate(scaled, params)
     result = solve(matrix)
     if result is None:
         return None
@@ -216,7 +220,7 @@ def iterate(scaled, params, step_limit):
         if max(abs(amplitude_step), abs(center_step), abs(sigma_step)) >= step_limit:
             converged = False
         updated.append((min(new_amplitude, 32767), new_center, min(new_width, 32767)))
-    return updated, converged, matrix[last][last]
+    return updated, converged, sum_squares
 
 
 def fit_region_detail(samples, seeds, max_iterations, step_limit):
@@ -234,6 +238,8 @@ def fit_region_detail(samples, seeds, max_iterations, step_limit):
         params.append((saturate((amplitude << exponent) >> 1, 16),
                        center16 << 5,
                        min(divide(1 << 18, max(sigma16, SIGMA16_MIN)), 32767)))
+    if any(amplitude <= 0 for amplitude, _, _ in params):
+        return seed_hits(seeds), 0, True
 
     # Iterate to convergence or the limit
     converged = False
@@ -341,8 +347,9 @@ def iteration_cycles(length, peaks):
 
 
 def region_cycles(length, peaks, iterations, failed=False):
-    """Cycles from taking a copied region to its region_done pulse, hit_ready held high."""
-    if length < 3 or peaks > length // 3:
+    """Cycles from taking a copied region to its region_done pulse, hit_ready held high.
+    A failed region with no iteration was not fitted."""
+    if length < 3 or peaks > length // 3 or (failed and iterations == 0):
         return peaks + 3
     fit_start = DIVIDE_CYCLES * peaks + 1
     last_done = fit_start + iterations * iteration_cycles(length, peaks)

@@ -44,7 +44,7 @@ module engine_control (
     input  wire         solver_done,
     input  wire         solver_failed,
     input  wire         solver_converged,
-    input  wire [23:0]  sum_squares,
+    input  wire [33:0]  sum_squares,
     input  wire [2:0]   product_capture,
     input  wire [31:0]  jacobian_product,
     input  wire         update_valid,
@@ -79,13 +79,13 @@ module engine_control (
     reg          divider_started;
     reg  [2:0]   cfg_max_iterations_q;
     reg  [15:0]  cfg_step_limit_q;
-    reg  [23:0]  sum_squares_q;
     wire [47:0]  width_all;
     wire [47:0]  amplitude_all;
     wire [47:0]  center_all;
     wire [44:0]  scale_all;
     wire [29:0]  sigma_all;
     wire [50:0]  scale_divisor_all;
+    wire [2:0]   seed_nonpositive;
 
     // Take the next descriptor
     wire         dispatch_clk;
@@ -326,7 +326,8 @@ module engine_control (
     assign length = region_length;
     assign block_exponent = exponent;
     assign step_limit = cfg_step_limit_q;
-    assign unfit = (region_length < 7'd3) | ({3'd0, region_peaks, 1'b0} + {5'd0, region_peaks} > region_length) | (region_peaks == 2'd0);
+    assign unfit = (region_length < 7'd3) | ({3'd0, region_peaks, 1'b0} + {5'd0, region_peaks} > region_length) |
+                   (region_peaks == 2'd0) | (|seed_nonpositive);
 
     // Start each iteration
     assign solver_start = ((state == SEEDS) & divider_done & (divide_index == peaks - 2'd1)) |
@@ -335,7 +336,6 @@ module engine_control (
     // Divider jobs
     wire [2:0]   capture_clk;
     wire [34:0]  quality_numerator;
-    wire [5:0]   quality_shift;
     wire [6:0]   degrees;
     wire [9:0]   seed_sigma_peak;
     wire [9:0]   seed_sigma_floor;
@@ -344,9 +344,7 @@ module engine_control (
     assign seed_sigma_floor = (seed_sigma_peak < 10'd8) ? 10'd8 : seed_sigma_peak;
     assign degrees = (region_length > {3'd0, region_peaks, 1'b0} + {5'd0, region_peaks}) ?
                      region_length - {3'd0, region_peaks, 1'b0} - {5'd0, region_peaks} : 7'd1;
-    assign quality_shift = 6'd11 - {1'b0, exponent, 1'b0};
-    assign quality_numerator = quality_shift[5] ? {11'd0, sum_squares_q} >> (~quality_shift + 6'd1) :
-                               {11'd0, sum_squares_q} << quality_shift;
+    assign quality_numerator = {1'b0, sum_squares} >> {exponent, 1'b0};
 
     always @(*) begin
         divider_numerator = 35'd0;
@@ -465,6 +463,10 @@ module engine_control (
             assign seed_raw = seed_amplitude[peak*16 +: 16];
             assign seed_shifted = {{15{seed_raw[15]}}, seed_raw} << exponent;
 
+            // Flag a seed whose scaled amplitude is not positive
+            assign seed_nonpositive[peak] = (region_peaks > peak) &
+                                            (seed_raw[15] | (seed_raw == 16'd0) | ((seed_raw == 16'd1) & (exponent == 4'd0)));
+
             clock_gate amplitude_gate (
                 .clk(clk),
                 .enable(amplitude_load),
@@ -550,21 +552,9 @@ module engine_control (
     assign width = width_all;
     assign scale = scale_all;
 
-    // Sum of squares and quality
-    wire        result_clk;
+    // Quality from the last iteration's sum of squares, which the solver holds until the next region
     wire        quality_clk;
     reg  [7:0]  quality;
-
-    clock_gate result_gate (
-        .clk(clk),
-        .enable((state == ITERATE) & solver_done),
-        .test_enable(scan_en),
-        .gated_clk(result_clk)
-    );
-
-    always @(posedge result_clk) begin
-        sum_squares_q <= sum_squares;
-    end
 
     clock_gate quality_gate (
         .clk(clk),

@@ -10,12 +10,16 @@ module engine_mac_lane #(
     input  wire [1:0]            issue_mode,
     input  wire [4:0]            issue_target,
     input  wire [4:0]            issue_shift,
+    input  wire                  issue_square,
     input  wire [15:0]           operand_a,
     input  wire [15:0]           operand_b,
     input  wire [4:0]            read_address,
     output wire [23:0]           read_data,
     output wire [31:0]           stage_product,
     output wire [23:0]           stage_result,
+    output wire [31:0]           full_product,
+    output wire                  square_write,
+    output wire                  square_first,
     output wire [ENTRIES*24-1:0] entries
 );
 
@@ -33,6 +37,9 @@ module engine_mac_lane #(
     reg  [4:0]  shift_1;
     reg  [4:0]  shift_2;
     reg  [4:0]  shift_3;
+    reg         square_1;
+    reg         square_2;
+    reg         square_3;
     wire [31:0] product;
     wire        accumulating;
     wire [4:0]  select;
@@ -84,6 +91,9 @@ module engine_mac_lane #(
         shift_1 <= issue_shift;
         shift_2 <= shift_1;
         shift_3 <= shift_2;
+        square_1 <= issue_square;
+        square_2 <= square_1;
+        square_3 <= square_2;
     end
 
     // Register next cycle's read select, the target when it accumulates
@@ -110,6 +120,9 @@ module engine_mac_lane #(
     assign sum = read_data + addend + {23'd0, mode_3[0]};
     assign stage_product = shifted;
     assign stage_result = mode_3[1] ? shifted[23:0] : sum;
+    assign full_product = product;
+    assign square_write = valid_3 & square_3;
+    assign square_first = mode_3[1];
 
     // Entries, each behind its own gate
     genvar index;

@@ -33,6 +33,10 @@ module engine_solver (
     input  wire [23:0]  lane_a_read_data,
     input  wire [31:0]  lane_a_stage_product,
     input  wire [23:0]  lane_a_stage_result,
+    output reg          lane_a_square,
+    input  wire [31:0]  lane_a_full_product,
+    input  wire         lane_a_square_write,
+    input  wire         lane_a_square_first,
     input  wire [671:0] lane_a_entries,
     output reg          lane_b_valid,
     output reg  [1:0]   lane_b_mode,
@@ -44,6 +48,10 @@ module engine_solver (
     input  wire [23:0]  lane_b_read_data,
     input  wire [31:0]  lane_b_stage_product,
     input  wire [23:0]  lane_b_stage_result,
+    output reg          lane_b_square,
+    input  wire [31:0]  lane_b_full_product,
+    input  wire         lane_b_square_write,
+    input  wire         lane_b_square_first,
     input  wire [647:0] lane_b_entries,
     output reg          update_valid,
     output reg  [1:0]   update_kind,
@@ -52,7 +60,7 @@ module engine_solver (
     output wire         done,
     output wire         failed,
     output wire         converged,
-    output wire [23:0]  sum_squares
+    output wire [33:0]  sum_squares
 );
 
     localparam IDLE = 3'd0;
@@ -667,6 +675,7 @@ module engine_solver (
     reg        a_go;
     reg [1:0]  a_go_mode;
     reg [4:0]  a_go_target;
+    reg        a_go_square;
     reg [4:0]  a_go_shift;
     reg [4:0]  a_go_address;
     reg [2:0]  a_go_source_a;
@@ -677,6 +686,7 @@ module engine_solver (
     reg        b_go;
     reg [1:0]  b_go_mode;
     reg [4:0]  b_go_target;
+    reg        b_go_square;
     reg [4:0]  b_go_shift;
     reg [4:0]  b_go_address;
     reg [2:0]  b_go_source_a;
@@ -701,6 +711,7 @@ module engine_solver (
         a_go = 1'b0;
         a_go_mode = MODE_NONE;
         a_go_target = 5'd0;
+        a_go_square = 1'b0;
         a_go_shift = 5'd0;
         a_go_address = 5'd0;
         a_go_source_a = A_COLUMN;
@@ -711,6 +722,7 @@ module engine_solver (
         b_go = 1'b0;
         b_go_mode = MODE_NONE;
         b_go_target = 5'd0;
+        b_go_square = 1'b0;
         b_go_shift = 5'd0;
         b_go_address = 5'd0;
         b_go_source_a = A_COLUMN;
@@ -724,12 +736,14 @@ module engine_solver (
             a_go_mode = (lane_sample == 7'd0) ? MODE_WRITE : MODE_ADD;
             a_go_target = local_index(a_row_now, a_column);
             a_go_shift = 5'd13;
+            a_go_square = (a_row_now == last_index) & (a_column == last_index);
             a_go_index_a = a_row_now;
             a_go_index_b = {1'b0, a_slot_now};
             b_go = b_walk;
             b_go_mode = (lane_sample == 7'd0) ? MODE_WRITE : MODE_ADD;
             b_go_target = local_index(b_row_now, b_column);
             b_go_shift = 5'd13;
+            b_go_square = (b_row_now == last_index) & (b_column == last_index);
             b_go_index_a = b_row_now;
             b_go_index_b = {1'b0, b_slot_now};
         end else if (state == PIVOT) begin
@@ -824,6 +838,7 @@ module engine_solver (
     reg        a_valid_q;
     reg [1:0]  a_mode_q;
     reg [4:0]  a_target_q;
+    reg        a_square_q;
     reg [4:0]  a_shift_q;
     reg [2:0]  a_source_a_q;
     reg [3:0]  a_index_a_q;
@@ -833,6 +848,7 @@ module engine_solver (
     reg        b_valid_q;
     reg [1:0]  b_mode_q;
     reg [4:0]  b_target_q;
+    reg        b_square_q;
     reg [4:0]  b_shift_q;
     reg [2:0]  b_source_a_q;
     reg [3:0]  b_index_a_q;
@@ -885,6 +901,7 @@ module engine_solver (
     always @(posedge active_clk) begin
         a_mode_q <= a_go_mode;
         a_target_q <= a_go_target;
+        a_square_q <= a_go_square;
         a_shift_q <= a_go_shift;
         a_source_a_q <= a_go_source_a;
         a_index_a_q <= a_go_index_a;
@@ -892,6 +909,7 @@ module engine_solver (
         a_index_b_q <= a_go_index_b;
         b_mode_q <= b_go_mode;
         b_target_q <= b_go_target;
+        b_square_q <= b_go_square;
         b_shift_q <= b_go_shift;
         b_source_a_q <= b_go_source_a;
         b_index_a_q <= b_go_index_a;
@@ -917,7 +935,6 @@ module engine_solver (
     wire         prepare_clk;
     wire [239:0] diagonal;
     wire [116:0] threshold_all;
-    reg  [23:0]  sum_squares_q;
 
     assign diagonal[0*24 +: 24] = lane_a_entries[0*24 +: 24];
     assign diagonal[1*24 +: 24] = lane_b_entries[0*24 +: 24];
@@ -959,11 +976,31 @@ module engine_solver (
         end
     endgenerate
 
-    always @(posedge prepare_clk) begin
-        sum_squares_q <= diagonal[last_index*24 +: 24];
+    // Sum the squared residuals for the fit quality
+    // The sum is kept apart from the r*r entry, which drops 13 bits of each product for the
+    // solve. Dropping two bits here keeps 64 full-scale residuals within 34 bits.
+    wire        square_write;
+    wire        square_first;
+    wire [27:0] square_addend;
+    wire        squares_clk;
+    reg  [33:0] squares;
+
+    assign square_write = lane_a_square_write | lane_b_square_write;
+    assign square_first = lane_a_square_write ? lane_a_square_first : lane_b_square_first;
+    assign square_addend = lane_a_square_write ? lane_a_full_product[29:2] : lane_b_full_product[29:2];
+
+    clock_gate squares_gate (
+        .clk(clk),
+        .enable(clock_enable & square_write),
+        .test_enable(scan_en),
+        .gated_clk(squares_clk)
+    );
+
+    always @(posedge squares_clk) begin
+        squares <= (square_first ? 34'd0 : squares) + {6'd0, square_addend};
     end
 
-    assign sum_squares = sum_squares_q;
+    assign sum_squares = squares;
 
     // Read the pivot and seed 1/sqrt
     wire [23:0] pivot_read;
@@ -1064,6 +1101,7 @@ module engine_solver (
         lane_a_valid = a_valid_q;
         lane_a_mode = a_mode_q;
         lane_a_target = a_target_q;
+        lane_a_square = a_square_q;
         lane_a_shift = a_shift_q;
         lane_a_read_address = a_go_address;
         case (a_source_a_q)
@@ -1082,6 +1120,7 @@ module engine_solver (
         lane_b_valid = b_valid_q;
         lane_b_mode = b_mode_q;
         lane_b_target = b_target_q;
+        lane_b_square = b_square_q;
         lane_b_shift = b_shift_q;
         lane_b_read_address = b_go_address;
         case (b_source_a_q)

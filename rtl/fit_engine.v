@@ -47,7 +47,7 @@ module fit_engine (
     wire         solver_done;
     wire         solver_failed;
     wire         solver_converged;
-    wire [23:0]  sum_squares;
+    wire [33:0]  sum_squares;
     wire [2:0]   product_capture;
     wire [31:0]  jacobian_product;
     wire         update_valid;
@@ -74,6 +74,10 @@ module fit_engine (
     wire [23:0]  lane_a_read_data;
     wire [31:0]  lane_a_stage_product;
     wire [23:0]  lane_a_stage_result;
+    wire         lane_a_square;
+    wire [31:0]  lane_a_full_product;
+    wire         lane_a_square_write;
+    wire         lane_a_square_first;
     wire [671:0] lane_a_entries;
     wire         lane_b_valid;
     wire [1:0]   lane_b_mode;
@@ -85,6 +89,10 @@ module fit_engine (
     wire [23:0]  lane_b_read_data;
     wire [31:0]  lane_b_stage_product;
     wire [23:0]  lane_b_stage_result;
+    wire         lane_b_square;
+    wire [31:0]  lane_b_full_product;
+    wire         lane_b_square_write;
+    wire         lane_b_square_first;
     wire [647:0] lane_b_entries;
 
     // Region control
@@ -217,6 +225,10 @@ module fit_engine (
         .lane_a_read_data(lane_a_read_data),
         .lane_a_stage_product(lane_a_stage_product),
         .lane_a_stage_result(lane_a_stage_result),
+        .lane_a_square(lane_a_square),
+        .lane_a_full_product(lane_a_full_product),
+        .lane_a_square_write(lane_a_square_write),
+        .lane_a_square_first(lane_a_square_first),
         .lane_a_entries(lane_a_entries),
         .lane_b_valid(lane_b_valid),
         .lane_b_mode(lane_b_mode),
@@ -228,6 +240,10 @@ module fit_engine (
         .lane_b_read_data(lane_b_read_data),
         .lane_b_stage_product(lane_b_stage_product),
         .lane_b_stage_result(lane_b_stage_result),
+        .lane_b_square(lane_b_square),
+        .lane_b_full_product(lane_b_full_product),
+        .lane_b_square_write(lane_b_square_write),
+        .lane_b_square_first(lane_b_square_first),
         .lane_b_entries(lane_b_entries),
         .update_valid(update_valid),
         .update_kind(update_kind),
@@ -251,12 +267,16 @@ module fit_engine (
         .issue_mode(lane_a_mode),
         .issue_target(lane_a_target),
         .issue_shift(lane_a_shift),
+        .issue_square(lane_a_square),
         .operand_a(lane_a_operand_a),
         .operand_b(lane_a_operand_b),
         .read_address(lane_a_read_address),
         .read_data(lane_a_read_data),
         .stage_product(lane_a_stage_product),
         .stage_result(lane_a_stage_result),
+        .full_product(lane_a_full_product),
+        .square_write(lane_a_square_write),
+        .square_first(lane_a_square_first),
         .entries(lane_a_entries)
     );
 
@@ -271,12 +291,16 @@ module fit_engine (
         .issue_mode(lane_b_mode),
         .issue_target(lane_b_target),
         .issue_shift(lane_b_shift),
+        .issue_square(lane_b_square),
         .operand_a(lane_b_operand_a),
         .operand_b(lane_b_operand_b),
         .read_address(lane_b_read_address),
         .read_data(lane_b_read_data),
         .stage_product(lane_b_stage_product),
         .stage_result(lane_b_stage_result),
+        .full_product(lane_b_full_product),
+        .square_write(lane_b_square_write),
+        .square_first(lane_b_square_first),
         .entries(lane_b_entries)
     );
 

@@ -302,7 +302,7 @@ def diagonal_shifts(samples, seeds, max_iterations, step_limit):
               for amplitude, center16, sigma16 in seeds]
     shifts = []
     for _ in range(max_iterations):
-        matrix = fit_engine.accumulate(scaled, params)
+        matrix, _ = fit_engine.accumulate(scaled, params)
         shifts.append([fit_engine.norm_shift(matrix[index][index]) for index in range(len(matrix))])
         outcome = fit_engine.iterate(scaled, params, step_limit)
         if outcome is None:
