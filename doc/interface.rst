@@ -206,10 +206,12 @@ configure it.
 
 Every region that opens is either fitted or lost, and a lost region is
 counted once. A fitted region gives one to three hit records, one for each
-peak. A region of one or two samples is not fitted, and its seed is reported
-with the fit-failed flag. A region that closes while 24 regions wait in the
-queue is lost and counted in LOST_QUEUE_FULL. A region that opens while every
-one of the 64 slots is held is lost as a whole, however long it lasts, and is
+peak. A region of one or two samples is not fitted, and neither is a region
+with a seed amplitude of zero or below, or of one count where the fit engine
+scales the region with a block exponent of 0 (Fit engine, "Number formats").
+Its seeds are reported with the fit-failed flag and quality 255. A region
+that closes while 24 regions wait in the queue is lost and counted in
+LOST_QUEUE_FULL. A region that opens while every one of the 64 slots is held is lost as a whole, however long it lasts, and is
 counted in LOST_NO_SLOT. Its channel opens again only after it has fallen to
 its close limit. A slot is held from the opening of a region until its copy
 to an engine ends, or until the region is lost. The slot of a region lost to

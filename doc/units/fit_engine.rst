@@ -37,9 +37,10 @@ runs while the current one is fitted, so the workspace holds at most two
 regions, each in its own half (words 0 to 31 of half 0 or half 1).
 
 A region is not fitted when it has fewer than three samples, or more peaks
-than its length divided by three, or no peaks. Its seeds are then reported
-as they came, with the fit-failed flag and quality 255, and a region without
-peaks ends with ``region_done`` and no record.
+than its length divided by three, or no peaks, or a seed whose scaled
+amplitude *A* (see Number formats) is not positive. Its seeds are then
+reported as they came, with the fit-failed flag and quality 255, and a
+region without peaks ends with ``region_done`` and no record.
 
 Ports
 -----
@@ -161,6 +162,9 @@ means 1.
    * - Normal-equation entry while accumulating
      - 24
      - 2^-15
+   * - Sum of squares *S* for the quality
+     - 34
+     - 2^-26
    * - Factor column *l*
      - 16
      - 2^-14 of the equilibrated matrix
@@ -233,7 +237,11 @@ always the last element, index 3\ *p*. The lower triangle of this
 augmented matrix holds the 45 entries of J\ :sup:`T`\ J, the nine of
 J\ :sup:`T`\ r and the sum of squared residuals, 55 entries in all. Each
 product is shifted right by 13 and added to its entry. The first sample
-writes instead of adding, so the array needs no clearing.
+writes instead of adding, so the array needs no clearing. The solver also
+adds each *r*\ :sup:`2` product, shifted right by 2 only, to the sum of
+squares *S* in a register of its own. The array's entry of *r*\ :sup:`2`
+serves only the solve's exponent *f*\ :sub:`r`, and *S* serves the quality,
+with one LSB worth 2\ :sup:`4 - 2k` counts squared.
 
 Entry (*i*, *j*) belongs to the lane of its column *j*:
 
@@ -329,7 +337,10 @@ Convergence, failure and quality
 After each step the fit fails, and the seeds are reported with the
 fit-failed flag and quality 255, when any new amplitude or width is not
 positive or any new center lies outside 0 to (length - 1) samples. A failed
-pivot has the same outcome. Otherwise the iteration has converged when every
+pivot has the same outcome. A seed whose scaled amplitude *A* is not
+positive (a seed of zero or below, or of one count at *k* = 0) is not
+iterated: the region is not fitted and gives the same records in *p* + 3
+cycles. Otherwise the iteration has converged when every
 peak's \|d\ *A*\ \|, \|d\ *c*\ \| and \|d\ *s*\ \| are below
 ``cfg_step_limit``. The limit is in LSB of each step, so the reset value 16
 means 1/64 sample for center and sigma and 16/16384 of full scale for the
@@ -352,8 +363,7 @@ The reported values are:
    * - Sigma
      - min((2^19 / *w* + 1) >> 1, 1023), 1/16 sample
    * - Quality
-     - min(255, (*S* x 2\ :sup:`11 - 2k`) / max(*n* - 3\ *p*, 1)) for *n*
-       samples
+     - min(255, (*S* >> 2\ *k*) / max(*n* - 3\ *p*, 1)) for *n* samples
 
 *S* is the sum of squared residuals of the last iteration, taken at the
 parameters that entered it. The quality is the mean squared residual per
@@ -415,9 +425,9 @@ figures.
    * - 16 + 5\ *t* to 20 + 5\ *t*
      - Ten products of sample *t*, five on each lane
    * - 175, 178
-     - Last products issued, last entry written
+     - Last products issued, last entry and *S* written
    * - 179
-     - Exponents, thresholds and sum of squares taken from the diagonal
+     - Exponents and thresholds taken from the diagonal
    * - 180, 197, 213
      - Pivot reads (17, 16 and 13 cycles a pivot)
    * - 180 to 185
@@ -452,7 +462,7 @@ an iteration and 1,800 for the region.
    * - 1816, 1819
      - Last products issued, last entry written
    * - 1820
-     - Exponents, thresholds and sum of squares
+     - Exponents and thresholds
    * - 1821 to 2101
      - Nine pivots of 61, 51, 42, 34, 27, 21, 17, 16 and 13 cycles
    * - 2103 to 2153
