@@ -211,15 +211,16 @@ with a seed amplitude of zero or below, or of one count where the fit engine
 scales the region with a block exponent of 0 (Fit engine, "Number formats").
 Its seeds are reported with the fit-failed flag and quality 255. A region
 that closes while 24 regions wait in the queue is lost and counted in
-LOST_QUEUE_FULL. A region that opens while every one of the 64 slots is held is lost as a whole, however long it lasts, and is
-counted in LOST_NO_SLOT. Its channel opens again only after it has fallen to
-its close limit. A slot is held from the opening of a region until its copy
-to an engine ends, or until the region is lost. The slot of a region lost to
-the full queue is free again for a sample taken at the third rising edge of
-core_clk after the sample that closed the region, or later. LOST_NO_SLOT can
-therefore count only when every other channel has a region open, the queue is
-full or has just passed a region on, and a channel reopens within two cycles
-of closing its region. With the wires in round robin it stays at zero.
+LOST_QUEUE_FULL. A region that opens while every one of the 64 slots is held
+is lost as a whole, however long it lasts, and is counted in LOST_NO_SLOT.
+Its channel opens again only after it has fallen to its close limit. A slot
+is held from the opening of a region until its copy to an engine ends, or
+until the region is lost. The slot of a region lost to the full queue is
+free again for a sample taken at the third rising edge of core_clk after the
+sample that closed the region, or later. LOST_NO_SLOT can therefore count
+only when every other channel has a region open, the queue is full or has
+just passed a region on, and a channel reopens within two cycles of closing
+its region. With the wires in round robin it stays at zero.
 
 Hit record
 ----------
