@@ -558,10 +558,10 @@ Size and timing
 ``tests/unit/fit_engine/synth.sh`` synthesizes the engine alone with Yosys
 onto the approved library at the slow corner, with the clock gate and the
 macro as library cells, and maps with ABC's default script and a 12.5 ns
-delay target. It gives 20,273 cells, of which 4,033 are flops and 145 are
+delay target. It gives 20,391 cells, of which 4,041 are flops and 145 are
 clock gates. The count depends on the mapping script, and a script that maps
 mostly to two-input NAND and NOR gates gives many more cells for the same
-area. A hierarchical run (20,035 cells, 145 of them clock gates) splits them
+area. A hierarchical run (20,367 cells, 145 of them clock gates) splits them
 as follows:
 
 .. list-table::
@@ -570,13 +570,13 @@ as follows:
    * - Module
      - Cells
    * - ``engine_solver`` with the square root table
-     - 7,117
+     - 7,399
    * - ``engine_multiplier`` (3)
      - 3,822
    * - ``engine_mac_lane`` (2)
-     - 3,406
+     - 3,409
    * - ``engine_control`` with the divider
-     - 2,983
+     - 3,030
    * - ``engine_jacobian`` with the exponential table
      - 2,466
    * - Workspace wrapper
