@@ -81,7 +81,8 @@ domain is asserted and after the release.
      - in
      - 1
      -
-     - Must run during either reset
+     - Must run during either reset and while an access is in its data
+       phase. It may stop otherwise
      - Fabric clock, 50 MHz, asynchronous to core_clk
    * - ``fab_rst_n``
      - in
@@ -248,7 +249,7 @@ is lost.
    * - 11:4
      - Fit quality, saturating normalized chi-square
    * - 3
-     - Not converged within the iteration limit
+     - Not converged within the iteration limit. Clear when bit 0 is set
    * - 2
      - Region cut at 64 samples, or continuing such a cut
    * - 1
@@ -433,8 +434,8 @@ write, so it must be valid in the first data-phase cycle.
 Every valid access has wait states. ``ahb_hreadyout`` is low from *A* on and
 high for one cycle with ``ahb_hresp`` low at the end, and in that cycle the
 slave samples the next transfer. The data phase of an OKAY access lasts 8 to
-10 fab_clk cycles when the previous access ended at least 3 cycles before
-*A*, and up to 13 when it ended in the cycle before. A write has changed its
+10 fab_clk cycles when the previous OKAY access ended at least 3 cycles
+before *A*, and up to 13 otherwise. A write has changed its
 register before its OKAY response, so a read that follows returns the
 written value. ``ahb_hrdata`` carries the register in the last cycle of an
 OKAY read. In every other cycle it holds the data of the last OKAY read, and

@@ -333,7 +333,11 @@ pivot has the same outcome. Otherwise the iteration has converged when every
 peak's \|d\ *A*\ \|, \|d\ *c*\ \| and \|d\ *s*\ \| are below
 ``cfg_step_limit``. The limit is in LSB of each step, so the reset value 16
 means 1/64 sample for center and sigma and 16/16384 of full scale for the
-amplitude. A limit of 0 never converges. If the limit of iterations is
+amplitude. A limit of 0 never converges. A noise-free single Gaussian of
+100 to 32,000 counts, with a sigma of 1 to 8 samples and its center at least
+three sigma from both ends of the region, converges within four iterations
+for a STEP_LIMIT of 8 or more. With a smaller limit, or in other regions,
+the fit may end with the not-converged flag. If the limit of iterations is
 reached without convergence, the last parameters are reported with the
 not-converged flag.
 

@@ -146,8 +146,8 @@ of candidate and top passes. Read stalls from the region store add to *T*.
      - 81
    * - Noisy single pulse (amplitude 500, sigma 8, noise 10, about 33
        samples), mean
-     - 2.9
-     - 136
+     - 2.2
+     - 135
    * - Falling continuation of a cut pulse, 64 samples, no candidate
      - 1
      - 145
