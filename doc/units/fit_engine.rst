@@ -337,10 +337,7 @@ Convergence, failure and quality
 After each step the fit fails, and the seeds are reported with the
 fit-failed flag and quality 255, when any new amplitude or width is not
 positive or any new center lies outside 0 to (length - 1) samples. A failed
-pivot has the same outcome. A seed whose scaled amplitude *A* is not
-positive (a seed of zero or below, or of one count at *k* = 0) is not
-iterated: the region is not fitted and gives the same records in *p* + 3
-cycles. Otherwise the iteration has converged when every
+pivot has the same outcome. Otherwise the iteration has converged when every
 peak's \|d\ *A*\ \|, \|d\ *c*\ \| and \|d\ *s*\ \| are below
 ``cfg_step_limit``. The limit is in LSB of each step, so the reset value 16
 means 1/64 sample for center and sigma and 16/16384 of full scale for the
@@ -351,6 +348,10 @@ for a STEP_LIMIT of 8 or more. With a smaller limit, or in other regions,
 the fit may end with the not-converged flag. If the limit of iterations is
 reached without convergence, the last parameters are reported with the
 not-converged flag.
+
+A seed whose scaled amplitude *A* is not positive (a seed of zero or below,
+or of one count at *k* = 0) is never iterated. The region is not fitted and
+gives the records of a failed fit in *p* + 3 cycles.
 
 The reported values are:
 
