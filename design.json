@@ -74,7 +74,8 @@
       "+test=ahb",
       "+test=handshake_reset",
       "+test=resets",
-      "+test=multi_peak"
+      "+test=multi_peak",
+      "+test=quality_seeds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -263,6 +263,20 @@ Runs
      - Two- and three-peak fits on every engine: lane entries, exponents of
        the solve, Jacobian setup, back substitution. The hold rule inside a
        multi-peak region
+   * - ``quality_seeds``
+     - Seven single pulses of 41 samples and sigma 6 samples, with residuals
+       of +d and -d in turn. Amplitudes of 20,000 down to 600 counts with d
+       of 10 to 70 counts give block exponents 0 to 5, and every squared
+       residual is below 2\ :sup:`15-2k` counts squared. Each converges, and
+       the generator checks its quality against d\ :sup:`2` x 41 / 38 / 16
+       (within 2, at most 255). Four regions at a threshold of -25,000 each
+       hold a seed whose scaled amplitude is not positive: a single peak of
+       -3,021, a single peak of 1 count at block exponent 0, the second of
+       two peaks at 0 and the third of three at -3,021. Each must report its
+       seeds with the fit-failed flag and quality 255. A seed of 1 count at
+       block exponent 14, which scales to 8192, must be fitted
+     - Fit quality at block exponents 0 to 5, seed amplitudes at or below
+       zero on peaks 0, 1 and 2
 
 Figures
 -------

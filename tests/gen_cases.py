@@ -807,7 +807,112 @@ def multi_peak(rng):
     return run
 
 
-RUNS = [workload, three_peak, shapes, burst, backpressure, configuration, resets, multi_peak]
+# Single pulses of sigma 6 samples with residuals of +d and -d in turn: (amplitude, d).
+# Every squared residual lies below 2^(15-2k) counts squared, the least that the
+# r*r entry of the normal equations keeps at block exponent k.
+QUALITY_PULSES = [(20000, 60), (12000, 70), (10000, 30), (6000, 40), (3000, 20), (1500, 10), (600, 10)]
+
+# A region whose one seed is the negative peak -3021, with its block exponent at 0
+NEGATIVE_PEAK = [-17592, -17592, -17592, -17590, -17575, -17459, -16871, -14900, -10700, -5490, -3021, -5560,
+                 -10779, -14946, -16887, -17463, -17576, -17590, -17592, -17592]
+
+
+def residual_pulse(amplitude, residual):
+    return [round(amplitude * math.exp(-((time - 20) ** 2) / 72.0)) + (residual if time % 2 == 0 else -residual)
+            for time in range(41)]
+
+
+def raised_peak(peak):
+    """NEGATIVE_PEAK raised over its baseline so that the peak is the given value."""
+    base = NEGATIVE_PEAK[0]
+    top = max(NEGATIVE_PEAK)
+    return [base + round((value - base) * (peak - base) / (top - base)) for value in NEGATIVE_PEAK]
+
+
+def quality_seeds(rng):
+    """Fit quality at block exponents 0 to 5, and seeds whose scaled amplitude is not positive."""
+    run = Run("quality_seeds")
+    thresholds = [THRESHOLD_RESET] * CHANNELS
+    hysteresis = [HYSTERESIS_RESET] * CHANNELS
+    base = NEGATIVE_PEAK[0]
+
+    # Seed regions, each with the peak whose seed is not positive: one peak at -3021,
+    # one peak at 1 count, two peaks with 0 second, three peaks with -3021 third
+    two_peaks = [base + (20000 - base) * math.exp(-((time - 5) ** 2) / 8.0) for time in range(12)]
+    three_peaks = [base + (15000 - base) * math.exp(-((time - 3) ** 2) / 2.0)
+                   + (9000 - base) * math.exp(-((time - 9) ** 2) / 2.0) for time in range(14)]
+    seed_regions = [(NEGATIVE_PEAK, 0), (raised_peak(1), 0), (two_peaks + raised_peak(0)[3:], 1),
+                    (three_peaks + NEGATIVE_PEAK[3:], 2)]
+
+    # Configure the channels
+    quality_channels = list(range(1, 1 + len(QUALITY_PULSES)))
+    seed_channels = list(range(20, 20 + len(seed_regions)))
+    for channel in quality_channels:
+        thresholds[channel] = -1000
+        hysteresis[channel] = 1000
+    for channel in seed_channels:
+        thresholds[channel] = -25000
+        hysteresis[channel] = 100
+
+    # A seed of 1 count at block exponent 14 scales to 8192, so this region is fitted
+    one_count_channel = 30
+    one_count = [0, 0, 1, 1, 1, 0, 0]
+    thresholds[one_count_channel] = -1
+    hysteresis[one_count_channel] = 1
+    segment = run.segment("fit quality, seeds not positive", thresholds, hysteresis)
+
+    # Place the pulses and hold every channel at its baseline around them
+    for channel, (amplitude, residual) in zip(quality_channels, QUALITY_PULSES):
+        segment.place(channel, 4, residual_pulse(amplitude, residual))
+    for channel, (values, _) in zip(seed_channels, seed_regions):
+        segment.place(channel, 4, values)
+    segment.place(one_count_channel, 4, one_count)
+    end = segment.last_round() + 3
+    for round_number in range(end + 1):
+        for channel in quality_channels:
+            segment.waves[channel].setdefault(round_number, -2000)
+        for channel in seed_channels:
+            segment.waves[channel].setdefault(round_number, -30000)
+        segment.waves[one_count_channel].setdefault(round_number, -2)
+    segment.play(end=end)
+    segment.finish()
+
+    # Check that each quality pulse is fitted and reads its mean squared residual
+    exponents = set()
+    for channel, (amplitude, residual) in zip(quality_channels, QUALITY_PULSES):
+        values = [clip(value) for value in residual_pulse(amplitude, residual)]
+        exponent = fit_engine.block_exponent(values)
+        exponents.add(exponent)
+        regions = segment.regions_on(channel)
+        require(len(regions) == 1 and len(regions[0]["hits"]) == 1 and flags_of(regions[0]["hits"][0]) == 0,
+                "quality_seeds: the pulse on channel %d is not one converged fit" % channel)
+        due = min(residual * residual * 41.0 / 38.0 / 16.0, 255.0)
+        quality = (regions[0]["hits"][0] >> 4) & 0xFF
+        print("    block exponent %d, residual %2d counts: quality %3d, %.1f due" % (exponent, residual, quality, due))
+        require(abs(quality - due) < 2.0,
+                "quality_seeds: channel %d reads quality %d, not %.1f" % (channel, quality, due))
+    require(set(range(5)) <= exponents, "quality_seeds: block exponents %s" % sorted(exponents))
+
+    # Check that only the intended seed scales to zero or below, and that the region is not fitted
+    for channel, (values, peak) in zip(seed_channels, seed_regions):
+        exponent = fit_engine.block_exponent([clip(value) for value in values])
+        regions = segment.regions_on(channel)
+        require(len(regions) == 1, "quality_seeds: channel %d does not give one region" % channel)
+        scaled = [fit_engine.saturate((amplitude << exponent) >> 1, 16) for amplitude, _, _ in regions[0]["seeds"]]
+        print("    block exponent %d, seeds %s, scaled amplitudes %s"
+              % (exponent, [seed[0] for seed in regions[0]["seeds"]], scaled))
+        require([index for index, amplitude in enumerate(scaled) if amplitude <= 0] == [peak],
+                "quality_seeds: channel %d has scaled seed amplitudes %s" % (channel, scaled))
+        require(all(flags_of(hit) == 1 and (hit >> 4) & 0xFF == 255 for hit in regions[0]["hits"]),
+                "quality_seeds: the region on channel %d is fitted" % channel)
+    regions = segment.regions_on(one_count_channel)
+    require(len(regions) == 1 and regions[0]["seeds"][0][0] == 1 and fit_engine.block_exponent(one_count) == 14
+            and not flags_of(regions[0]["hits"][0]) & 1,
+            "quality_seeds: the seed of 1 count at block exponent 14 is not fitted")
+    return run
+
+
+RUNS = [workload, three_peak, shapes, burst, backpressure, configuration, resets, multi_peak, quality_seeds]
 
 
 def generate(folder):
