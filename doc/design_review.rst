@@ -61,9 +61,14 @@ First review
      - The hit record's fit quality needs the sum of squared residuals,
        which none of the 54 entries held
      - low
-     - A 55th accumulator entry on the lane split
-     - Every hit record field compared with the model in every bench run
-     - closed: every bench run compares the quality field
+     - A 55th accumulator entry on the lane split, which sets the solve's
+       residual exponent, and a 34-bit sum of *r*\ :sup:`2` >> 2 beside the
+       lanes for the quality, fine enough at every block exponent
+     - Every hit record field compared with the model in every bench run,
+       and residuals of known size at block exponents 0 to 4 in bench run
+       ``quality_seeds``
+     - closed: every bench run compares the quality field, and
+       ``quality_seeds`` fails on a quality taken from the 55th entry
    * - 6
      - With a release synchronizer on fab_rst_n the slave stayed in reset
        two cycles after the master, and a write in that window was lost
