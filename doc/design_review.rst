@@ -65,7 +65,7 @@ First review
        residual exponent, and a 34-bit sum of *r*\ :sup:`2` >> 2 beside the
        lanes for the quality, fine enough at every block exponent
      - Every hit record field compared with the model in every bench run,
-       and residuals of known size at block exponents 0 to 4 in bench run
+       and residuals of known size at block exponents 0 to 5 in bench run
        ``quality_seeds``
      - closed: every bench run compares the quality field, and
        ``quality_seeds`` fails on a quality taken from the 55th entry
