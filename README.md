@@ -98,7 +98,7 @@ The test command, which CI runs, is
     make ci
 
 It checks the reference model and the committed test cases, runs the
-sign-off tool on the sources (lock, design, the testbench's ten runs, their
+sign-off tool on the sources (lock, design, the testbench's eleven runs, their
 mutants and RTL coverage) beside the flow on four threads, audits the
 synthesized netlist against the approved cells, and builds the design
 through synthesis, floorplan, scan replacement, global placement and scan
