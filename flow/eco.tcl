@@ -582,6 +582,49 @@ proc mend_clock_nets { clock_nets } {
   puts "eco: [dict size $clock_nets] clock nets with slow register pins, $upsized gates and leaf buffers upsized, $clock_buffers split buffers inserted and $resized split buffers resized"
 }
 
+# Buffer at its driver each net that repair_design leaves with a slow load pin
+# In run release_1_3, repair_design left the loads of two nand3_4 nets, 125 and 168 um from their
+# drivers, at 0.80 ns on the extraction through three rounds. This step takes every net with a
+# load pin still over the repair's 30% margin and puts a buf_6 beside its driver.
+proc buffer_slow_nets {} {
+  set limit [expr { 0.75 * 0.7 }]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] != "input" || [get_property $pin slew_max] <= $limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" || [$driver isBlock] } {
+      continue
+    }
+    dict set nets [$net getName] [list $net $driver]
+  }
+  dict for {name item} $nets {
+    lassign $item net driver
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set location [$driver getLocation]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net $name -load_pins $loads \
+      -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
+      -buffer_name eco_slew_$::slew_count -net_name eco_slew_net_$::slew_count
+    puts "eco: $name, driven by [[$driver getMaster] getName], buffered at its driver"
+    incr ::slew_count
+  }
+  puts "eco: [dict size $nets] nets with slow load pins buffered at their drivers"
+}
+
 # One round of repair on the extracted database, then legalization and routing of what changed
 proc repair_round { round clock_nets } {
   set snapshot [placement_snapshot]
@@ -592,6 +635,7 @@ proc repair_round { round clock_nets } {
   # margin and reported no violation once repair_design had resized the paths; round 1 then
   # ended at +0.012 ns and round 2's reroute took it to -0.018 ns. A 0.05 ns margin covers that.
   repair_design -slew_margin 30 -cap_margin 20
+  buffer_slow_nets
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   # The reroute moves hold by about 0.01 ns, so the margin covers it. With 0.02 ns, the slow
   # corner went from +0.005 to -0.007 ns in run routed_1.
@@ -647,6 +691,7 @@ if { [info exists ::env(ECO_CHANGE)] } {
 set stage_start [clock seconds]
 set max_rounds 3
 set ::hold_count 0
+set ::slew_count 0
 set round 0
 set round_odb $::env(IN_ODB)
 remove_fillers
