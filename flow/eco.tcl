@@ -582,12 +582,14 @@ proc mend_clock_nets { clock_nets } {
   puts "eco: [dict size $clock_nets] clock nets with slow register pins, $upsized gates and leaf buffers upsized, $clock_buffers split buffers inserted and $resized split buffers resized"
 }
 
-# Buffer at its driver each net that repair_design leaves with a slow load pin
+# Buffer at its driver each logic net that repair_design leaves with a slow load pin
 # In run release_1_3, repair_design left the loads of two nand3_4 nets, 125 and 168 um from their
-# drivers, at 0.80 ns on the extraction through three rounds. This step takes every net with a
-# load pin still over the repair's 30% margin and puts a buf_6 beside its driver.
+# drivers, at 0.80 ns on the extraction through three rounds. This step puts a buf_6 beside the
+# driver of every net with a load still within 10% of the limit. Nets that a buffer or inverter
+# drives are left to repair_design, because a buf_6 behind a stronger buffer made 109 scan enable
+# pins slower in run release_1_3b.
 proc buffer_slow_nets {} {
-  set limit [expr { 0.75 * 0.7 }]
+  set limit [expr { 0.75 * 0.9 }]
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     if { [get_property $pin direction] != "input" || [get_property $pin slew_max] <= $limit } {
@@ -602,7 +604,7 @@ proc buffer_slow_nets {} {
       continue
     }
     set driver [net_driver $net]
-    if { $driver == "NULL" || [$driver isBlock] } {
+    if { $driver == "NULL" || [$driver isBlock] || [regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]] } {
       continue
     }
     dict set nets [$net getName] [list $net $driver]
