@@ -245,13 +245,14 @@ the plan and the records of run ``release_1_1``.
      - Insertion budget of 4.0 ns at ss, derived from the measured top of
        the tree in :doc:`clocking`; trunk and H-tree stages of 700 um; the
        clock report's limit follows the plan
-     - The clock report on the extracted final layout of run
-       ``release_1_2b``, with the top of the tree measured at the clock tree
-       stage of run ``release_1_2`` (the same tree)
-     - open (run ``release_1_2b``): the top of the tree takes 2.64 to
-       2.91 ns at the tree stage and the clock report reads 4.087 ns of
-       ``core_clk`` insertion at ss against 4.0 ns (5.890 ns in run
-       ``release_1_1``), and 4.052 ns for ``fab_clk``
+     - The clock report on the extracted final layouts of runs
+       ``release_1_2b`` and ``release_1_3c``, with the top of the tree
+       measured at the clock tree stage of run ``release_1_2``
+     - open (run ``release_1_3c``): the clock report reads 4.124 ns of
+       ``core_clk`` insertion at ss against 4.0 ns and 4.291 ns for
+       ``fab_clk`` (4.087 and 4.052 ns in run ``release_1_2b``, 5.890 ns
+       of ``core_clk`` in run ``release_1_1``); the top of the tree took
+       2.64 to 2.91 ns at the tree stage of run ``release_1_2``
    * - R2
      - No delay chain is shorter than its clkbuf_2 driver (about 0.30 ns at
        ss), so gaps under 0.27 ns stay open; the 14 taps already spread
@@ -263,12 +264,13 @@ the plan and the records of run ``release_1_1``.
        overshoot
      - The clock tree stage's spread on the global-route estimate, and the
        clock report on the extraction at ss, tt and ff
-     - open (run ``release_1_2b``): the spread after balancing is 0.38 ns on
-       the tree stage's estimate and 0.527 ns extracted (run
-       ``release_1_2``, the same tree), and the clock report reads 0.499 ns
-       of skew at ss, 0.279 ns at tt and 0.173 ns at ff (0.746, 0.407 and
-       0.255 ns in run ``release_1_1``), and 0.201 ns for ``fab_clk`` at
-       ss; copies that drive one to three registers stay 0.1 ns early
+     - open (run ``release_1_3c``): the clock report reads 0.620 ns of
+       skew at ss, 0.356 ns at tt and 0.224 ns at ff (0.499, 0.279 and
+       0.173 ns in run ``release_1_2b``, 0.746, 0.407 and 0.255 ns in run
+       ``release_1_1``), and 0.165 ns for ``fab_clk`` at ss; in run
+       ``release_1_2`` the spread after balancing was 0.38 ns on the tree
+       stage's estimate and 0.527 ns extracted, and copies that drive one to
+       three registers stay 0.1 ns early
    * - R3
      - An sdlclkp_4 reaches 0.23 ns of output slew at ss at about 42 fF, so
        a 20-flop cluster misses the 150 ps clock-pin slew at tt or makes the
@@ -280,9 +282,9 @@ the plan and the records of run ``release_1_1``.
        and counts its split buffers
      - The sign-off clocks check at tt, the clock report's clock-pin slew
        at ss and ff, and the ECO's count of split buffers (zero expected)
-     - closed (runs ``release_1_2`` and ``release_1_2b``): 129.35 and
-       130.57 ps of clock-pin slew at tt in the sign-off clocks check, 0.222
-       and 0.223 ns at ss in the clock report; the ECO upsized one and two
+     - closed (runs ``release_1_2``, ``release_1_2b`` and ``release_1_3c``):
+       129.35, 130.57 and 129.11 ps of clock-pin slew at tt in the sign-off
+       clocks check, 0.222, 0.223 and 0.223 ns at ss in the clock report; the ECO upsized one and two
        sdlclkp_2 gates or copies and inserted no split buffer (69 in run
        ``release_1_1``)
    * - R4

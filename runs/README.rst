@@ -201,6 +201,30 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - 0
      - 48.55%, 530,089 instances with fill
+   * - ``release_1_3``
+     - ``make views`` from a clean checkout with the fit quality and seed repairs, and a first-look sign-off run: SIGNOFF FAIL on electrical (and on the record, which a run without ``--record`` cannot pass on a new layout)
+     - +0.211 ns (sign-off, ss)
+     - 0
+     - +0.370 ns at ss, +0.070 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.54%, 530,781 instances with fill; 6 pins over the slew limit, left by the ECO
+   * - ``release_1_3b``
+     - ECO stage of ``make signoff`` with a slew step that also buffered strong drivers, stopped in round 2
+     - +0.168 ns (the stage's extraction, round 1)
+     - not read
+     - +0.070 ns (the stage's extraction, round 1)
+     - 0
+     - 0
+     - 109 pins over the slew limit after round 1
+   * - ``release_1_3c``
+     - ``make signoff`` with the lock compared, after the stages to the fill of ``release_1_3``, with an ECO slew step for logic drivers only: SIGNOFF PASS
+     - +0.245 ns (sign-off, ss)
+     - 0
+     - +0.369 ns at ss, +0.067 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.54%, 530,771 instances with fill
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,
