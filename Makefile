@@ -153,7 +153,7 @@ $(STAMPS)/fill.stamp: $(STAMPS)/route_detail.stamp FORCE
 eco: $(STAMPS)/eco.stamp
 $(STAMPS)/eco.stamp: $(STAMPS)/fill.stamp FORCE
 	@IN_ODB=$(BUILD)/6_3_fill.odb OUT_ODB=$(BUILD)/6_4_eco.odb $(STAGE) $@ $(BUILD)/6_4_eco.odb \
-	  $(ROOT)/flow/eco.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $< \
+	  $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_balance.tcl $(COMMON) $(ROOT)/flow/routed.tcl $(SDC) $< \
 	  -- $(OPENROAD) $(ROOT)/flow/eco.tcl
 
 # Proof that the ECO routes only what it changed: a scripted change on the filled database

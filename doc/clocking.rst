@@ -245,6 +245,30 @@ and the stage counts these split buffers. The limit is 150 ps at the typical
 corner, and the slow corner reads a clock edge 1.58 to 1.71 times slower, so
 0.23 ns keeps a small margin.
 
+The ECO stage also balances both trees on its extraction, in its first two
+rounds, after the round's timing repair, so that the next round repairs
+what the new arrivals move. The window runs from 0.18 ns before to 0.25 ns
+after the mean ``core_clk`` arrival at ss (flow constraints, with the 5%
+late derate):
+
+- The ``fab_clk`` tree loses delay cells from the chain that all its sinks
+  share, the set whose measured delays come nearest to its offset from the
+  ``core_clk`` mean, when that offset is over 0.08 ns.
+- A ``core_clk`` branch whose sinks all arrive after the window loses the
+  lowest delay cell above it whose removal keeps every sink below that cell
+  inside the window. A cell comes out only where its driver is at least as
+  strong, so the driver's edge stays that of the cell it replaces.
+- A branch whose sinks all arrive before the window gets clkbuf_2 cells at
+  its input, of about 0.21 ns each, aimed at the mean.
+
+The estimate of the tree stage cannot serve for this. The ``fab_clk`` tree
+is about 3.9 ns of delay chains, which the stage counts 10% faster than its
+estimate, while the extraction of run ``release_1_3c`` read them only about
+2.5% faster, and the same extraction moved the ``core_clk`` taps by
+different amounts (0.09 to 0.27 ns). The stage prints the window, the
+figures and each change, and lists any branch that no change can bring
+inside.
+
 Results
 ~~~~~~~
 

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Time the rerouted database, in a session of its own
 # After detailed routing, the estimate in the routing session reads far worse than the same
@@ -628,7 +629,9 @@ proc buffer_slow_nets {} {
 }
 
 # One round of repair on the extracted database, then legalization and routing of what changed
-proc repair_round { round clock_nets } {
+# With balance set, the round also balances the clock trees on the extraction after the repair;
+# the next round's repair then sees the new arrivals.
+proc repair_round { round clock_nets balance } {
   set snapshot [placement_snapshot]
 
   # Repair with margins, since the reroute of what a round changes moves its figures
@@ -661,8 +664,18 @@ proc repair_round { round clock_nets } {
   }
   puts "eco: $hold_buffers delay cells on hold endpoints"
 
-  # Mend the slow clock nets after the repair, since their resizing must come last
+  # Balance the clock trees and mend the slow clock nets after the repair
+  # Delay cells go in before the resizing of mend_clock_nets, and removals, which edit the
+  # database directly, come last.
+  if { $balance } {
+    set plan [balance_plan]
+    balance_report "round $round, after the repair" $plan
+    balance_insert_all $plan
+  }
   mend_clock_nets $clock_nets
+  if { $balance } {
+    balance_remove_all $plan
+  }
 
   legalize_changes $snapshot
   route_changes [changed_nets $snapshot] $round
@@ -689,9 +702,11 @@ if { [info exists ::env(ECO_CHANGE)] } {
 
 # Repair in rounds until the extracted database passes, at most three rounds
 # Each round extracts the database, repairs it, legalizes the new and resized cells and routes
-# the nets that changed. The round after the last repair only measures.
+# the nets that changed. The round after the last repair only measures. The clock trees are
+# balanced in the first two rounds only, so that a later round repairs what they moved.
 set stage_start [clock seconds]
 set max_rounds 3
+set balance_rounds 2
 set ::hold_count 0
 set ::slew_count 0
 set round 0
@@ -707,7 +722,12 @@ while { 1 } {
   set clock_nets [slow_clock_nets]
   puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets, %d clock nets with slow register pins" \
           $round $setup $hold $slews $capacitances $antennas [dict size $clock_nets]]
-  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 && [dict size $clock_nets] == 0 } {
+  set balance [expr { $round < $balance_rounds }]
+  set plan [balance_plan]
+  balance_report "after round $round" $plan
+  set clock_changes [expr { $balance ? [balance_changes $plan] : 0 }]
+  if { $setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0 && $antennas == 0 && [dict size $clock_nets] == 0
+       && $clock_changes == 0 } {
     global_route -end_incremental
     break
   }
@@ -718,7 +738,7 @@ while { 1 } {
     break
   }
   incr round
-  repair_round $round $clock_nets
+  repair_round $round $clock_nets $balance
   set round_odb $::env(FLOW_BUILD)/6_4_eco_round$round.odb
   puts "eco: writing $round_odb"
   write_db $round_odb
