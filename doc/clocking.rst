@@ -286,35 +286,41 @@ read:
      - Run ``release_1_2``
      - Run ``release_1_2b``
      - Run ``release_1_3c``
+     - Run ``release_1_4``
      - Target
    * - core_clk skew
      - 0.746 ns
      - 0.502 ns
      - 0.499 ns
      - 0.620 ns
+     - 0.412 ns
      - 0.200 ns
    * - core_clk insertion, latest and mean
      - 5.890 and 5.476 ns
      - 4.087 and 3.843 ns
      - 4.087 and 3.836 ns
      - 4.124 and 3.795 ns
+     - 4.040 and 3.800 ns
      - 4.0 ns
    * - fab_clk skew
      - 0.186 ns
      - 0.200 ns
      - 0.201 ns
      - 0.165 ns
+     - 0.167 ns
      - 0.200 ns
    * - core_clk port registers from their mean
      - 0.262 ns
      - 0.131 ns
      - 0.116 ns
      - 0.267 ns
+     - 0.167 ns
      - 0.300 ns
    * - fab_clk port registers from their mean
      - 0.136 ns
      - 0.100 ns
      - 0.100 ns
+     - 0.091 ns
      - 0.091 ns
      - 0.300 ns
    * - Shift-mode port registers from the mean over both trees
@@ -322,31 +328,35 @@ read:
      - 0.202 ns
      - 0.207 ns
      - 0.493 ns
+     - 0.168 ns
      - 0.300 ns
    * - Shift-mode fab_clk tree from the core_clk tree
      - 0.350 ns
      - 0.111 ns
      - 0.114 ns
      - 0.423 ns
+     - 0.081 ns
      - 0.200 ns
    * - Clock-pin slew at tt (sign-off clocks check)
      - 146.44 ps
      - 129.35 ps
      - 130.57 ps
      - 129.11 ps
+     - 128.38 ps
      - 150 ps
 
 Run ``release_1_3c``, release 1.3, built the same tree stage on a new
-placement of the repaired RTL. Its core_clk skew is 0.356 ns at tt and
-0.224 ns at ff, and the fab_clk tree came out 0.42 ns later than the
-core_clk tree at ss, which fails the shift-mode offset and port-register
-targets. Run ``release_1_2b``, the signed-off build of release 1.2, has the
-tree of ``release_1_2``; only its ECO differs. Its skew is 0.279 ns at tt
-and 0.173 ns at ff (0.288 and 0.181 ns in run ``release_1_2``). The tree stage inserted 234 hold
-buffers and the whole flow 377 (1,583 in run ``release_1_1``), and the ECO
-upsized one gate and one gate copy and inserted no split buffer. The skew
-and insertion targets are still missed; ``runs/release_1_2.rst`` gives the
-cause and the next step.
+placement of the repaired RTL, with no balancing in its ECO. Its core_clk
+skew is 0.356 ns at tt and 0.224 ns at ff, and the fab_clk tree came out
+0.42 ns later than the core_clk tree at ss, which failed the shift-mode
+offset and port-register targets. Run ``release_1_4``, release 1.4, has the
+tree stage of release 1.3 and the ECO's balancing on the extraction. Its
+core_clk skew is 0.237 ns at tt and 0.154 ns at ff, and the ECO removed 13
+delay cells and inserted 76 clkbuf_2 in its two balancing rounds. Its
+latest core_clk sinks are configuration words behind a cluster buffer whose
+other gate copies arrive inside the window, so no delay cell above them
+serves them alone. The skew target at ss and tt and the insertion budget
+are still missed; ``signoff/pending`` gives the figures and the cause.
 
 Checking the tree
 -----------------

@@ -246,13 +246,14 @@ the plan and the records of run ``release_1_1``.
        the tree in :doc:`clocking`; trunk and H-tree stages of 700 um; the
        clock report's limit follows the plan
      - The clock report on the extracted final layouts of runs
-       ``release_1_2b`` and ``release_1_3c``, with the top of the tree
-       measured at the clock tree stage of run ``release_1_2``
-     - open (run ``release_1_3c``): the clock report reads 4.124 ns of
-       ``core_clk`` insertion at ss against 4.0 ns and 4.291 ns for
-       ``fab_clk`` (4.087 and 4.052 ns in run ``release_1_2b``, 5.890 ns
-       of ``core_clk`` in run ``release_1_1``); the top of the tree took
-       2.64 to 2.91 ns at the tree stage of run ``release_1_2``
+       ``release_1_2b``, ``release_1_3c`` and ``release_1_4``, with the top
+       of the tree measured at the clock tree stage of run ``release_1_2``
+     - open (run ``release_1_4``): the clock report reads 4.040 ns of
+       ``core_clk`` insertion at ss against 4.0 ns, and ``fab_clk`` meets
+       the budget at 3.957 ns (4.087 and 4.052 ns in run ``release_1_2b``,
+       4.124 and 4.291 ns in run ``release_1_3c``, 5.890 ns of ``core_clk``
+       in run ``release_1_1``); the top of the tree took 2.64 to 2.91 ns at
+       the tree stage of run ``release_1_2``
    * - R2
      - No delay chain is shorter than its clkbuf_2 driver (about 0.30 ns at
        ss), so gaps under 0.27 ns stay open; the 14 taps already spread
@@ -264,13 +265,14 @@ the plan and the records of run ``release_1_1``.
        overshoot
      - The clock tree stage's spread on the global-route estimate, and the
        clock report on the extraction at ss, tt and ff
-     - open (run ``release_1_3c``): the clock report reads 0.620 ns of
-       skew at ss, 0.356 ns at tt and 0.224 ns at ff (0.499, 0.279 and
-       0.173 ns in run ``release_1_2b``, 0.746, 0.407 and 0.255 ns in run
-       ``release_1_1``), and 0.165 ns for ``fab_clk`` at ss; in run
-       ``release_1_2`` the spread after balancing was 0.38 ns on the tree
-       stage's estimate and 0.527 ns extracted, and copies that drive one to
-       three registers stay 0.1 ns early
+     - open (run ``release_1_4``): the clock report reads 0.412 ns of
+       skew at ss, 0.237 ns at tt and 0.154 ns at ff after the ECO's
+       balancing on the extraction (0.620, 0.356 and 0.224 ns in run
+       ``release_1_3c`` without it, 0.499, 0.279 and 0.173 ns in run
+       ``release_1_2b``), and 0.167 ns for ``fab_clk`` at ss; the latest
+       sinks sit behind cluster buffers whose other gate copies arrive
+       inside the ECO's window, so no delay cell above them serves them
+       alone
    * - R3
      - An sdlclkp_4 reaches 0.23 ns of output slew at ss at about 42 fF, so
        a 20-flop cluster misses the 150 ps clock-pin slew at tt or makes the
@@ -282,10 +284,11 @@ the plan and the records of run ``release_1_1``.
        and counts its split buffers
      - The sign-off clocks check at tt, the clock report's clock-pin slew
        at ss and ff, and the ECO's count of split buffers (zero expected)
-     - closed (runs ``release_1_2``, ``release_1_2b`` and ``release_1_3c``):
-       129.35, 130.57 and 129.11 ps of clock-pin slew at tt in the sign-off
-       clocks check, 0.222, 0.223 and 0.223 ns at ss in the clock report; the ECO upsized one and two
-       sdlclkp_2 gates or copies and inserted no split buffer (69 in run
+     - closed (runs ``release_1_2``, ``release_1_2b``, ``release_1_3c``
+       and ``release_1_4``): 129.35, 130.57, 129.11 and 128.38 ps of
+       clock-pin slew at tt in the sign-off clocks check, 0.222, 0.223,
+       0.223 and 0.222 ns at ss in the clock report; the ECO upsized at most
+       two sdlclkp_2 gates or copies and inserted no split buffer (69 in run
        ``release_1_1``)
    * - R4
      - An ECO that takes its list of changed nets before the antenna loop

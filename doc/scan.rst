@@ -304,12 +304,12 @@ simulations below ran on a copy in which those 468 buffers were renamed.
      - Final, run ``release_1_0``
      - PASS, all 8 chains of 1,737 flops, 65 bits out of each in order
    * - Shift simulation (``make scan-sim-final``)
-     - Final, run ``release_1_3c``
+     - Final, runs ``release_1_3c`` and ``release_1_4``
      - PASS, chains 0 to 3 of 1,736 flops and 4 to 7 of 1,735, 65 or 66
        bits out of each in order
    * - Four-state simulation (``make xprop-final``)
-     - Final, runs ``routed_1``, ``routed_2``, ``release_1_0`` and
-       ``release_1_3c``
+     - Final, runs ``routed_1``, ``routed_2``, ``release_1_0``,
+       ``release_1_3c`` and ``release_1_4``
      - PASS, 11 control outputs known from reset on
    * - Four-state simulation
      - Synthesized (ORFS, hierarchical)

@@ -218,13 +218,29 @@ first column. Figures that rest on the SRAMs' typical view are estimates.
      - 0
      - 109 pins over the slew limit after round 1
    * - ``release_1_3c``
-     - ``make signoff`` with the lock compared, after the stages to the fill of ``release_1_3``, with an ECO slew step for logic drivers only: SIGNOFF PASS
+     - ``make signoff`` with the lock compared, after the stages to the fill of ``release_1_3``, with an ECO slew step for logic drivers only: SIGNOFF PASS, the clock report failed
      - +0.245 ns (sign-off, ss)
      - 0
      - +0.369 ns at ss, +0.067 ns at ff (sign-off)
      - 0
      - 0
      - 48.54%, 530,771 instances with fill
+   * - ``clock_balance_t1``
+     - ECO stage with the clock balancing on the filled database of ``release_1_3c``, then the final stage, the clock report and a sign-off run of its electrical, slack, clocks, IR, LVS and DRC groups
+     - +0.219 ns (sign-off, ss)
+     - 0
+     - +0.313 ns at ss, +0.055 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.55%, 530,818 instances with fill
+   * - ``release_1_4``
+     - ``make signoff`` from a clean clone with an empty folder and the lock compared: SIGNOFF PASS, the clock report failed on the core_clk skew at ss and tt and its insertion
+     - +0.219 ns (sign-off, ss)
+     - 0
+     - +0.313 ns at ss, +0.055 ns at ff (sign-off)
+     - 0
+     - 0
+     - 48.55%, 530,818 instances with fill
 
 You can repeat a run with ``make views``, and its sign-off run with ``make
 signoff``. Every stage writes its report to ``build/flagstaff_hf/reports/``,

@@ -23,8 +23,9 @@ which is the release commit for every stage's inputs.
 The sign-off command ended ``SIGNOFF PASS flagstaff_hf: 29 passed``, with
 the lock compared. Every project check passed but the clock report, whose
 skew and insertion targets stay open (below), so ``make signoff`` ended with
-``make signoff: FAIL in clock-report``. Release 1.2 is signed off with this
-run; the clock report's misses are in ``signoff/pending``.
+``make signoff: FAIL in clock-report``. Release 1.2 is this run, and it is
+not signed off, since the clock report fails; its misses were listed in
+``signoff/pending``.
 
 .. image:: release_1_2b.png
    :width: 100%

@@ -1,5 +1,5 @@
-Release 1.3: the fit quality and seed repairs, signed off
-==========================================================
+Release 1.3: the fit quality and seed repairs
+=============================================
 
 This run is release 1.3. It is ``make signoff`` in the clone of runs
 ``release_1_3`` and ``release_1_3b``, after it took in commit 3dbaf5a, whose
@@ -20,8 +20,8 @@ The sign-off command ended ``SIGNOFF PASS flagstaff_hf: 29 passed``, with
 the lock compared, and wrote its figures to ``runs/signoff.csv``. The
 project's checks passed but the clock report, whose misses grew on this
 placement (below), so ``make signoff`` ended with a failure in
-``clock-report`` alone. Release 1.3 is signed off with this run, and the
-clock report's misses are in ``signoff/pending``.
+``clock-report`` alone. Release 1.3 is therefore not signed off,
+and the clock report's misses are in ``signoff/pending``.
 
 .. image:: release_1_3c.png
    :width: 100%
@@ -147,5 +147,6 @@ Not run or not checked
 
 - ``make signoff`` from an empty folder at 3dbaf5a in one command (see
   above); the stages before the ECO ran at 235e779 with the same inputs.
-- ``runs/views/check_views.sh`` on this run's views.
+- ``runs/views/check_views.sh`` on this run's views, in the session of
+  this run. It was run later, at commit 3bfda81, and passed.
 - The cause of the later fab_clk tree on this placement.

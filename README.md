@@ -9,57 +9,48 @@ thresholds, fit limits and counters. The block is one flat level,
 `flagstaff_hf`, on sky130_fd_sc_hd with an approved cell list and the kit's
 SRAM macros, at an 80 MHz core clock.
 
-![Routed layout, run release_1_3c](runs/release_1_3c.png)
+![Routed layout, run release_1_4](runs/release_1_4.png)
 
-**Release 1.3 is signed off** (run `release_1_3c`, `runs/release_1_3c.rst`):
-`make signoff` in a clean clone, after `make views` there had built the
-stages up to the fill from the same inputs, gave SIGNOFF PASS (29 checks)
-with the lock compared, and every project check passed but the clock report.
-The release repairs two faults of the fit engine. The fit quality is now the
-mean squared residual at every block exponent, from a sum of squares of its
-own, where large pulses read 0 before. A region with a seed whose scaled
-amplitude is not positive is now reported unfitted, where it was iterated
-with a wrong scale. The bench run `quality_seeds` fails on the RTL of
-release 1.2 and passes on this one. The layout is a new run on the frozen
-outline, with one change to the ECO stage: after each repair it puts a
-buffer beside any logic driver whose net repair_design leaves within 10% of
-the slew limit. The first build (run `release_1_3`) ended its ECO with six
-pins over the limit, and a first form of that step (run `release_1_3b`)
-weakened strong drivers and was stopped. The release meets setup by 0.245 ns
-and hold by 0.067 ns at ff, and reads 128.5 mW. The new placement gave a
-worse clock tree, and the clock report misses more than in release 1.2:
-core_clk skew 0.620 ns at ss against 0.499 ns, insertion 4.124 ns and 4.291
-ns against the 4.0 ns budget, and in the shift mode the fab_clk tree now
-sits 0.423 ns after the core_clk tree (limit 0.200 ns) and its port
-registers 0.493 ns from the mean (limit 0.300 ns). The fab_clk skew, 1 ps
-over in release 1.2, passes at 0.165 ns. The tree stage did not change, and
-the misses are listed in `signoff/pending`.
+**Release 1.4 is not signed off.** One `make signoff` from a clean clone of
+commit 3bfda81 with an empty `build/` folder (run `release_1_4`,
+`runs/release_1_4.rst`) gave SIGNOFF PASS (29 checks) with the lock
+compared, and every project check passed except the clock report. Its
+core_clk skew of 0.412 ns at ss and 0.237 ns at tt is over the 200 ps
+target, and the latest core_clk sink, at 4.040 ns, is over the 4.0 ns
+insertion budget. These are the best figures of any run, and
+`signoff/pending` gives them with their cause.
+
+Release 1.4 changes the layout of release 1.3 alone. Its ECO stage now
+balances both clock trees on its own extraction, where the tree stage
+balances on the global-route estimate. In release 1.3 the fab_clk tree,
+which is mostly delay chains, came out 0.42 ns after the core_clk tree,
+because the estimate read its chains slower than the extraction did, and
+the shift-mode tree offset and port registers, which release 1.2 met,
+failed. The ECO now takes delay cells out of the fab_clk tree's shared
+chain, takes one delay cell out above each late core_clk branch, and delays
+each early branch, so that every sink lies in a window around the core_clk
+mean. The shift-mode tree offset is 0.081 ns and its port registers lie
+within 0.168 ns, the fab_clk tree meets its insertion budget at 3.957 ns,
+and the core_clk skew at ff is 0.154 ns. The release meets setup by
+0.219 ns and hold by 0.055 ns at ff, and reads 128.7 mW. The RTL,
+testbench and cases are those of release 1.3.
 
 ## Releases
 
 | Release | Commit | Record | Signed off |
 |---|---|---|---|
 | 1.0 | 88be698 | `runs/release_1_0.rst` | no: electrical slew on 21 pins, outline 1.2 x 0.8 um over, clock skew and insertion |
-| 1.1 | 1444f50 | `runs/release_1_1.rst` | SIGNOFF PASS; the clock report's skew and insertion targets stay open |
+| 1.1 | 1444f50 | `runs/release_1_1.rst` | no: SIGNOFF PASS, but the clock report misses its skew and insertion targets |
 | 1.2, first build | 91bb400 | `runs/release_1_2.rst` | no: setup 0.021 ns short at ss and 5 pins over the slew limit, left by the ECO; the clock report's skew and insertion targets stay open |
-| 1.2 | d870d24 | `runs/release_1_2b.rst` | SIGNOFF PASS; the clock report's skew and insertion targets stay open |
+| 1.2 | d870d24 | `runs/release_1_2b.rst` | no: SIGNOFF PASS, but the clock report misses its skew and insertion targets |
 | 1.3, first build | 235e779 | `runs/release_1_3.rst` | no: 6 pins over the slew limit, left by the ECO (a first-look sign-off run, outside `make signoff`) |
-| 1.3 | 3dbaf5a | `runs/release_1_3c.rst` | SIGNOFF PASS; the clock report's skew, insertion and shift-mode targets stay open |
+| 1.3 | 3dbaf5a | `runs/release_1_3c.rst` | no: SIGNOFF PASS, but the clock report misses its skew, insertion and shift-mode targets, and the build was not one `make signoff` from an empty folder |
+| 1.4 | 3bfda81 | `runs/release_1_4.rst` | no: SIGNOFF PASS, but the clock report misses its core_clk skew target at ss and tt and its insertion budget |
 
-Release 1.3 is the database of run `release_1_3c`: every stage's inputs are
-those of commit 3dbaf5a. A clean clone at 235e779, which holds the same
-sources for every stage up to the fill, built the first build (run
-`release_1_3`) with `make views` from an empty `build/` folder. The clone
-then took in 3dbaf5a, which changes only the ECO stage and documents, and
-`make signoff` found every stage up to the fill up to date, redid the ECO
-and the views, and ran the sign-off command and the project's checks, with
-the locked files beside it. The release is therefore not one uninterrupted
-`make signoff`. Every stage is content-stamped and repeats exactly at 8
-threads, so that command from an empty folder at 3dbaf5a builds the same
-database, but it was not run. Release 1.2 stays buildable from d870d24 and
+Release 1.3 stays buildable from 3dbaf5a, release 1.2 from d870d24 and
 release 1.1 from 1444f50. The ECO analysis scripts `runs/eco/boundary_pins.tcl`,
 `pin_access_held.tcl` and `reset_pin_case.tcl` were run on release 1.2's
-filled database, at commit d870d24, and the new layout does not need them.
+filled database, at commit d870d24, and the later layouts do not need them.
 `make views` rebuilds the GDS, LEF abstract, Liberty models, netlist, SPEF
 and SDC from the checkout alone, and `doc/integration.rst` gives what the
 chip team needs to take them in.
@@ -78,30 +69,30 @@ and height to these figures:
 
 ## Targets and measured results
 
-Every figure is from run `release_1_3c` (commit 3dbaf5a) unless the row
+Every figure is from run `release_1_4` (commit 3bfda81) unless the row
 names another run. Figures that rest on the SRAMs' typical-only view are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | met: +0.245 ns on the extracted layout (release 1.2: +0.033 ns) | `release_1_3c` |
-| Hold | at ss and ff, in both modes | met: +0.369 ns at ss and +0.067 ns at ff in the functional and shift modes | `release_1_3c` |
-| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 93,430 instances synthesized | `release_1_3c` |
-| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_3c` |
-| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_3c` |
-| Throughput | engines times region interval at most 1,800 cycles | 2 x 743 = 1,486 cycles | bench run `workload` in `release_1_3c` |
-| Three-peak 64-sample region | at most 18,000 cycles on one engine | 13,516 cycles | bench run `three_peak` in `release_1_3c` |
-| Starting utilization | 45% after scan replacement and taps | 45.18% (48.54% on the final layout) | `release_1_3c` |
-| Clock tree | skew under 200 ps and insertion at most 4.0 ns at ss, port registers within 300 ps | missed: core_clk 0.620 ns skew and 4.124 ns insertion (release 1.2: 0.499 and 4.087 ns), fab_clk 4.291 ns insertion with 0.165 ns skew (met; 0.201 ns in release 1.2), and in the shift mode the fab_clk tree 0.423 ns from the core_clk tree (limit 0.200 ns; release 1.2: 0.114 ns) and the port registers within 0.493 ns of the mean (limit 0.300 ns; 0.207 ns); met for the port registers in the functional mode (core_clk 0.267 ns, fab_clk 0.091 ns) | `release_1_3c` |
-| Clock-pin slew | under 150 ps at tt | 129.11 ps | `release_1_3c` |
-| Electrical | slew, capacitance and fanout limits | met: no pin over, worst slew 0.518 ns at ss (first build of 1.3: 6 pins over, 0.8037 ns) | `release_1_3c` |
-| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (530,771 instances of 136 cells) | `release_1_3c` |
-| Full scan | eight chains within two flops | eight chains of 1,735 or 1,736 flops; every chain shifts on the final netlist | `release_1_3c` |
-| Testbench | every record and counter against the model | eleven runs pass on the RTL and on the final netlist, `quality_seeds` among them; coverage 99.03% of lines and 98.64% of branches, mutants 30 of 30 and 19 of 20 | `release_1_3c` |
-| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_3c` |
-| Power | reported on the workload | 128.5 mW at tt, of which the clock network 38.4 mW in the flow's report (release 1.2: 126.5 and 36.8 mW) | `release_1_3c` |
-| Signal layers | met1 to met4 | met1 to met4 | `release_1_3c` |
-| DRC, LVS, antennas | clean | clean | `release_1_3c` |
+| Core clock | 80 MHz, setup at ss 1.60 V 100 C with 5% OCV | met: +0.219 ns on the extracted layout (release 1.3: +0.245 ns) | `release_1_4` |
+| Hold | at ss and ff, in both modes | met: +0.313 ns at ss and +0.055 ns at ff in the functional and shift modes | `release_1_4` |
+| Size | about 93,000 instances with 2 engines (corrected from the original estimate of about 37,000, which was low by 2.5 times with the function unchanged) | 93,430 instances synthesized | `release_1_4` |
+| SRAM macros | six with 2 engines (corrected from seven) | six, with `NUM_ENGINES` = 2 | `release_1_4` |
+| Outline | the frozen 2,837.10 x 1,891.40 um die | met: 2,837.10 x 1,891.40 um | `release_1_4` |
+| Throughput | engines times region interval at most 1,800 cycles | 2 x 743 = 1,486 cycles | bench run `workload` in `release_1_4` |
+| Three-peak 64-sample region | at most 18,000 cycles on one engine | 13,516 cycles | bench run `three_peak` in `release_1_4` |
+| Starting utilization | 45% after scan replacement and taps | 45.18% (48.55% on the final layout) | `release_1_4` |
+| Clock tree | skew under 200 ps and insertion at most 4.0 ns at ss, port registers within 300 ps | missed for core_clk: 0.412 ns skew at ss and 0.237 ns at tt (0.154 ns at ff, met), 4.040 ns insertion (release 1.3: 0.620 ns and 4.124 ns; release 1.2: 0.499 ns and 4.087 ns); met for fab_clk (0.167 ns skew, 3.957 ns insertion), for the shift mode (fab_clk tree 0.081 ns from the core_clk tree against 0.200 ns, port registers within 0.168 ns) and for the functional port registers (core_clk 0.167 ns, fab_clk 0.091 ns) | `release_1_4` |
+| Clock-pin slew | under 150 ps at tt | 128.38 ps | `release_1_4` |
+| Electrical | slew, capacitance and fanout limits | met: no pin over, worst slew 0.518 ns at ss | `release_1_4` |
+| Approved cells | no other cell in the routed block | 0 disallowed in the final netlist and database (530,818 instances of 137 cells) | `release_1_4` |
+| Full scan | eight chains within two flops | eight chains of 1,735 or 1,736 flops; every chain shifts on the final netlist | `release_1_4` |
+| Testbench | every record and counter against the model | eleven runs pass on the RTL and on the final netlist, `quality_seeds` among them; coverage 99.03% of lines and 98.64% of branches, mutants 30 of 30 and 19 of 20 | `release_1_4` |
+| Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_4` |
+| Power | reported on the workload | 128.7 mW at tt, of which the clock network 38.6 mW in the flow's report (release 1.3: 128.5 and 38.4 mW) | `release_1_4` |
+| Signal layers | met1 to met4 | met1 to met4 | `release_1_4` |
+| DRC, LVS, antennas | clean | clean | `release_1_4` |
 
 ## Running
 
@@ -118,9 +109,10 @@ stitching. On the stitched database it then runs the sign-off tool's early
 checks (constraints, exceptions and taps in both modes), the floorplan and
 scan check, and a four-state simulation of the stitched netlist. Each of the
 project's own checks is also run once on a broken input, where it must fail.
-A run of `.ci/run` on a clean clone of commit f678b5b with an empty HOME,
-beside the locked files, passed in 2,337 s (39 minutes), beside the layout
-of release 1.3 on 8 threads. CI aims at 20 minutes. What keeps it
+CI passed on commit baa75b6, the record of release 1.3, in 2,974 s (50
+minutes). A run of `.ci/run` on a clean clone of commit f678b5b with an
+empty HOME, beside the locked files, passed in 2,337 s (39 minutes), beside
+the layout of release 1.3 on 8 threads. CI aims at 20 minutes. What keeps it
 longer is the flow's timing-driven global placement of 145,000 instances, about 23 minutes on 8
 threads, which the flow through global placement cannot leave out.
 
@@ -136,9 +128,10 @@ command, so run the stages of one build folder at one `THREADS`. From a
 clean checkout `make signoff` took 3 h 27 min on 8 threads in run
 `release_1_2b` (1 h 45 min to the filled database, 56 min in the ECO,
 5 min for the views, 29 min for the sign-off command and 11 min for the
-project's checks). Release 1.3 took 2 h 9 min to the filled database, with
-CI sharing the machine for the first hour, then 91 min in the ECO, 4 min for
-the views, 45 min for the sign-off command and 14 min for the
+project's checks). Release 1.4, run `release_1_4`, took 4 h 57 min in one
+`make signoff` from an empty folder: 2 h 58 min to the filled database,
+pinned to 8 cores while a trial used the others, then 71 min in the ECO,
+4 min for the views, 36 min for the sign-off command and 11 min for the
 project's checks. Most of the time goes to global placement, detailed
 routing and the ECO. `make picture-clock` draws the tree by
 level with the gate copies marked, `make eco-proof` runs the ECO's scripted
