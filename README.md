@@ -24,9 +24,9 @@ Release 1.4 changes the layout of release 1.3 alone. Its ECO stage now
 balances both clock trees on its own extraction, where the tree stage
 balances on the global-route estimate. In release 1.3 the fab_clk tree,
 which is mostly delay chains, came out 0.42 ns after the core_clk tree,
-because the estimate read its chains slower than the extraction did, and
-the shift-mode tree offset and port registers, which release 1.2 met,
-failed. The ECO now takes delay cells out of the fab_clk tree's shared
+because the tree stage counts chains 10% faster than its estimate and the
+extraction read them only about 2.5% faster. The shift-mode tree offset and
+port registers, which release 1.2 met, failed there. The ECO now takes delay cells out of the fab_clk tree's shared
 chain, takes one delay cell out above each late core_clk branch, and delays
 each early branch, so that every sink lies in a window around the core_clk
 mean. The shift-mode tree offset is 0.081 ns and its port registers lie
