@@ -110,9 +110,9 @@ checks (constraints, exceptions and taps in both modes), the floorplan and
 scan check, and a four-state simulation of the stitched netlist. Each of the
 project's own checks is also run once on a broken input, where it must fail.
 CI passed on commit baa75b6, the record of release 1.3, in 2,974 s (50
-minutes). A run of `.ci/run` on a clean clone of commit f678b5b with an
-empty HOME, beside the locked files, passed in 2,337 s (39 minutes), beside
-the layout of release 1.3 on 8 threads. CI aims at 20 minutes. What keeps it
+minutes). A run of `.ci/run` on a clean clone of commit c1d9d10, the record
+of release 1.4, with an empty HOME and the locked files beside it, passed in
+2,105 s (35 minutes) on an otherwise idle machine. CI aims at 20 minutes. What keeps it
 longer is the flow's timing-driven global placement of 145,000 instances, about 23 minutes on 8
 threads, which the flow through global placement cannot leave out.
 
