@@ -29,7 +29,7 @@ export REPORTS_DIR := $(BUILD)/reports
 export TMPDIR := /tmp
 
 .PHONY: all ci model approved macros synth floorplan scan utilization place_global place_detail \
-        stitch power-sources check-power-sources clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
+        stitch power-sources check-power-sources check-antenna-lef-fails clock-power scan-sim xprop check-scan-sim-fails check-xprop-fails check-floorplan-fails cts route_global route_detail fill eco views signoff signoff-run clock-report utilization-final scan-sim-final xprop-final audit-final audit audit-synth check-audit-fails bench early \
         check-floorplan picture picture-routed picture-clock eco-proof clean
 
 all: views audit-final
@@ -42,19 +42,32 @@ $(STAMPS)/approved.stamp: FORCE
 	  $(foreach corner,$(CORNERS),$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
 	  -- python3 $(ROOT)/scripts/approved_cells.py derive --out $(BUILD)/approved
 
-# SRAM views for the flow
-# The Liberty copy drops the 0.04 ns pin slew limit that no cell meets, and the LEF copy
-# gives each input a gate area, since the kit's LEF has none for antenna repair.
+# Run-time views for the flow
+# The Liberty copies drop the SRAMs' 0.04 ns pin slew limit that no cell meets. In the LEF
+# copies the diode's pin loses the gate area that the kit gives it, which let the antenna
+# repair count each diode as gate, and the SRAM inputs, which have none, get one.
 macros: $(STAMPS)/macros.stamp
-MACRO_COPIES := mkdir -p $(BUILD)/macros $(foreach macro,$(SRAM_MACROS), \
+ANTENNA_LEF := $(ROOT)/scripts/antenna_lef.py
+APPROVED_LEF := $(BUILD)/approved/sky130_fd_sc_hd_approved.lef
+MACRO_COPIES := mkdir -p $(BUILD)/macros \
+  && python3 $(ANTENNA_LEF) copy $(APPROVED_LEF) $(BUILD)/macros/sky130_fd_sc_hd_flow.lef \
+  $(foreach macro,$(SRAM_MACROS), \
   && sed '/max_transition *: *0\.04 *;/d' $(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib \
        > $(BUILD)/macros/$(macro)_TT_1p8V_25C.lib \
-  && awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_DIR)/lef/$(macro).lef \
-       > $(BUILD)/macros/$(macro).lef)
-$(STAMPS)/macros.stamp: FORCE
-	@$(STAGE) $@ $(BUILD)/macros \
+  && python3 $(ANTENNA_LEF) copy $(SRAM_DIR)/lef/$(macro).lef $(BUILD)/macros/$(macro).lef)
+$(STAMPS)/macros.stamp: $(STAMPS)/approved.stamp FORCE
+	@$(STAGE) $@ $(BUILD)/macros $(ANTENNA_LEF) $(APPROVED_LEF) \
 	  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(macro).lef) \
 	  -- bash -c '$(subst ','\'',$(MACRO_COPIES))'
+
+# The LEF check must name the kit's diode, whose pin carries a gate area
+check-antenna-lef-fails:
+	@mkdir -p $(BUILD)
+	@python3 $(ANTENNA_LEF) check $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef > $(BUILD)/antenna_lef_bad.log; status=$$?; \
+	cat $(BUILD)/antenna_lef_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'diode_2/DIODE: a diode pin with a gate area' $(BUILD)/antenna_lef_bad.log; then \
+	  echo "check-antenna-lef-fails: PASS, the check named the kit's diode"; \
+	else echo "check-antenna-lef-fails: FAIL, expected exit 1 naming the diode, got exit $$status"; false; fi
 
 # Synthesis in ORFS
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -107,7 +120,7 @@ picture: place_detail
 	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/4_3_dplace.odb $(BUILD)/4_3_dplace.def > $(BUILD)/write_def.tcl
 	$(OPENROAD) $(BUILD)/write_def.tcl
 	klayout -zz -r $(ROOT)/runs/layout_image.py -rd layout_def=$(BUILD)/4_3_dplace.def \
-	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(BUILD)/approved/sky130_fd_sc_hd_approved.lef $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef)" \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(BUILD)/macros/sky130_fd_sc_hd_flow.lef $(foreach macro,$(SRAM_MACROS),$(BUILD)/macros/$(macro).lef)" \
 	  -rd png=$(BUILD)/4_3_dplace.png
 
 # Picture of the routed layout, metals and cell outlines
@@ -194,7 +207,7 @@ clock-power: views
 # The whole sign-off: every stage from the sources, the command, then the project checks
 # Every check runs even when an earlier one fails, and the target fails when any did.
 SIGNOFF_CHECKS := signoff-run clock-power clock-report utilization-final scan-sim-final xprop-final audit-final \
-                  check-audit-fails check-scan-sim-fails check-xprop-fails
+                  check-audit-fails check-antenna-lef-fails check-scan-sim-fails check-xprop-fails
 signoff-run: views
 	cd $(ROOT) && signoff run signoff/flagstaff_hf.toml -j $(THREADS) --record
 
@@ -286,7 +299,7 @@ check-floorplan-fails: stitch
 
 # The sign-off run on the sources goes beside the flow, on four threads of its own, since the
 # two share no file and the flow's global placement takes most of the time.
-CI_FLOW := model check-audit-fails audit-synth check-power-sources utilization place_global stitch early \
+CI_FLOW := model check-audit-fails check-antenna-lef-fails audit-synth check-power-sources utilization place_global stitch early \
            check-floorplan check-floorplan-fails xprop check-xprop-fails
 ci:
 	@mkdir -p $(BUILD)

@@ -20,12 +20,12 @@ set design_name flagstaff_hf
 # Threads, pinned so that runs repeat
 set_thread_count 8
 
-# Views: platform technology, approved cells, SRAM run-time copies
+# Views: platform technology, run-time copies of the approved cells and the SRAMs
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set approved_dir $::env(FLOW_BUILD)/approved
 set macro_dir $::env(FLOW_BUILD)/macros
-set cell_lef $approved_dir/sky130_fd_sc_hd_approved.lef
+set cell_lef $macro_dir/sky130_fd_sc_hd_flow.lef
 set sram_macros {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set macro_lefs {}
 set macro_libs {}

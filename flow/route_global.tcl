@@ -45,6 +45,7 @@ puts "route: overflow $overflow after the first route"
 
 # Repair antennas with a 30% margin on the ratio
 # The SRAM inputs carry a gate area in the flow's copy of their LEF, so nets into them count too.
+# The diode counts as diffusion only, as in its layout, so each one raises the limit by little.
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 
 # Repair with the routed parasitics
