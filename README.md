@@ -20,6 +20,12 @@ target, and the latest core_clk sink, at 4.040 ns, is over the 4.0 ns
 insertion budget. These are the best figures of any run, and
 `signoff/pending` gives them with their cause.
 
+Release 1.4's GDS also has two nets over the met3 antenna limit, which
+check_antennas passed. The kit's LEF gives the diode's pin a gate area as
+well as a diffusion area, so the flow's repair and check counted each diode
+as gate. The flow now reads a copy of the LEF in which the diode's pin has
+none (`scripts/antenna_lef.py`), and no release has been built with it yet.
+
 Release 1.4 changes the layout of release 1.3 alone. Its ECO stage now
 balances both clock trees on its own extraction, where the tree stage
 balances on the global-route estimate. In release 1.3 the fab_clk tree,
@@ -45,7 +51,7 @@ testbench and cases are those of release 1.3.
 | 1.2 | d870d24 | `runs/release_1_2b.rst` | no: SIGNOFF PASS, but the clock report misses its skew and insertion targets |
 | 1.3, first build | 235e779 | `runs/release_1_3.rst` | no: 6 pins over the slew limit, left by the ECO (a first-look sign-off run, outside `make signoff`) |
 | 1.3 | 3dbaf5a | `runs/release_1_3c.rst` | no: SIGNOFF PASS, but the clock report misses its skew, insertion and shift-mode targets, and the build was not one `make signoff` from an empty folder |
-| 1.4 | 3bfda81 | `runs/release_1_4.rst` | no: SIGNOFF PASS, but the clock report misses its core_clk skew target at ss and tt and its insertion budget |
+| 1.4 | 3bfda81 | `runs/release_1_4.rst` | no: SIGNOFF PASS, but the clock report misses its core_clk skew target at ss and tt and its insertion budget, and two nets of its GDS are over the met3 antenna limit |
 
 Release 1.3 stays buildable from 3dbaf5a, release 1.2 from d870d24 and
 release 1.1 from 1444f50. The ECO analysis scripts `runs/eco/boundary_pins.tcl`,
@@ -92,7 +98,7 @@ estimates.
 | Static IR drop | at most 3% per rail | 0.132% on VPWR and on VGND | `release_1_4` |
 | Power | reported on the workload | 128.7 mW at tt, of which the clock network 38.6 mW in the flow's report (release 1.3: 128.5 and 38.4 mW) | `release_1_4` |
 | Signal layers | met1 to met4 | met1 to met4 | `release_1_4` |
-| DRC, LVS, antennas | clean | clean | `release_1_4` |
+| DRC, LVS, antennas | clean | DRC and LVS clean. check_antennas clean, but two nets are over the met3 limit in the GDS (4614 against 3308 and 3932 against 3487), because the flow counted each diode as gate | `release_1_4` |
 
 ## Running
 
