@@ -25,6 +25,15 @@ check_antennas passed. The kit's LEF gives the diode's pin a gate area as
 well as a diffusion area, so the flow's repair and check counted each diode
 as gate. The flow now reads a copy of the LEF in which the diode's pin has
 none (`scripts/antenna_lef.py`), and no release has been built with it yet.
+On release 1.4's detailed route, rebuilt from commit 8b7fa8f,
+`runs/antenna/diode_view.tcl` finds 5 nets over the limit with the copy and
+none with the kit's view (one of them is 3919 against 3487 on met3, a net
+of the two above). A build of commit 8c4701e from an empty folder repaired
+with the copy: its global route inserted 4,380 diodes and 486 jumpers, its
+detailed route left 2 nets over the limit, and its ECO found 134 more after
+its first route, which rerouted 40,259 other nets in 92 minutes. That build
+did not finish, so the antenna state of a layout built with the copy is not
+yet known.
 
 Release 1.4 changes the layout of release 1.3 alone. Its ECO stage now
 balances both clock trees on its own extraction, where the tree stage
