@@ -29,7 +29,7 @@ On release 1.4's detailed route, rebuilt from commit 8b7fa8f,
 `runs/antenna/diode_view.tcl` finds 5 nets over the limit with the copy and
 none with the kit's view (one of them is 3919 against 3487 on met3, a net
 of the two above). A build of commit 8c4701e from an empty folder repaired
-with the copy: its global route inserted 4,380 diodes and 486 jumpers, its
+with the copy: its global route inserted 4,370 diodes and 486 jumpers, its
 detailed route left 2 nets over the limit, and its ECO found 134 more after
 its first route, which rerouted 40,259 other nets in 92 minutes. That build
 did not finish, so the antenna state of a layout built with the copy is not
